@@ -80,7 +80,7 @@ module dlt_map_control (
   wire [1:0] order_3 = cfg_wdata[7:6];
   wire order_ok = order_0 != order_1 && order_0 != order_2 && order_0 != order_3
                && order_1 != order_2 && order_1 != order_3 && order_2 != order_3;
-  wire wr_lat_ok = cfg_wdata[5:0] >= 6'd6;
+  wire wr_lat_ok = cfg_wdata[31:6] == 26'd0 && cfg_wdata[5:0] >= 6'd6;
   wire value_ok = (cfg_addr == ADDR_BURST_ORDER) ? order_ok
                 : (cfg_addr == ADDR_WR_LAT) ? wr_lat_ok
                 : 1'b1;
@@ -89,8 +89,8 @@ module dlt_map_control (
   // refusal rules
   wire store_rising = cfg_wdata[0] & ~store_en;
   wire ctrl_ok = ~store_rising | (slot_config_ok & ~probe_applying);
-  wire probe_cmd_ok = ~((cfg_wdata[4] | cfg_wdata[8]) & store_en)
-                    & ~(cfg_wdata[8] & (pipeline_busy | probe_applying));
+  wire probe_cmd_ok = ~((cfg_wdata[4] | cfg_wdata[8]) & (store_en | probe_applying))
+                    & ~(cfg_wdata[8] & pipeline_busy);
   wire write_ok = cfg_wstrb == 4'hF
                && (is_map ? (map_open & value_ok)
                   : cfg_addr == ADDR_CTRL ? ctrl_ok

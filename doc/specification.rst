@@ -1,0 +1,936 @@
+=========================
+dlt block specification
+=========================
+
+The design
+==========
+
+The ``dlt`` block sits in the buffer chip of a DDR5 near-memory DIMM, one
+instance per buffer die. It listens to the host's DFI write traffic on both
+subchannels and stores each write's 64-byte line in a 32 KB staging buffer,
+filed under the line's physical address and with the eight 64-bit words of the
+line contiguous. A compute cluster on its own clock reads lines back by
+physical address. The block only listens on DFI and has no way to stall the
+host, so everything on the write side runs at the host's rate.
+
+The host scatters a line over the DIMM in its own way. Its address map turns a
+physical address into rank, bank group, bank, row and column, often with XOR
+bank hashing, and the board swaps DQ bits within each nibble and byte lanes
+within each burst. Before stores are enabled, a training phase lets the block
+learn that map from lines that carry their own address. After that, each
+write is unswizzled back to its physical address and transposed into word
+order on the way into the buffer.
+
+The block is implemented flat in ASAP7 at 1.066 GHz, with about 50,000 placed
+cells and 23 SRAM macros. Everything that is seen at its ports and registers
+is given in the interface specification. This document explains how the
+design carries it out, and derives the sizes, margins and floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Region
+     - Job
+   * - DFI ingress (one per subchannel)
+     - ingress
+     - Captures commands and write data, decodes ACT, WR and WRP (with or
+       without auto-precharge), keeps the open-row table, undoes the nibble
+       swizzle, splits each beat into 32 data bits and a check byte, and
+       realigns bursts that start in DFI phase 1.
+   * - Signature probe
+     - ingress
+     - Recovers the nibble tables, the lane table, the burst order and the
+       address map from training writes.
+   * - Address unswizzle (one per subchannel)
+     - ingress
+     - Computes PA[37:6] from the write's coordinates over GF(2), tests the
+       capture window and picks the nine slot bits. Two pipeline stages.
+   * - Transpose crossbar
+     - crossbar
+     - A 32-by-32 byte-lane switch that puts each chunk's 16 bytes per
+       subchannel into word order. Two pipeline stages.
+   * - Bank scheduler
+     - banks
+     - Write queues, bank port arbitration, check-entry assembly, write
+       trackers and the 512 line-valid bits.
+   * - Read gather
+     - read
+     - Request FIFO from the cmp clock, slot lookup, bank claims, beat
+       assembly, and the response FIFO back to the cmp clock.
+   * - Map control and AXI slave
+     - ingress and cfg
+     - Control, status and the map bus that writes the map tables, which sit
+       next to their users.
+   * - Clock control
+     - west and at the gate sites
+     - Regional gates and their enables, the cfg divider, reset
+       synchronizers and the core reset delay.
+
+Normal operation
+================
+
+Write path
+----------
+
+A WR on DFI carries bank and column but no row, and its data follows
+``WR_LAT`` DFI phases later. The ingress keeps an open-row table per
+subchannel from the ACT commands, so at decode the write has all 32 of its
+coordinate bits. The unswizzle multiplies them by the map matrix U to get the
+physical line address, and from that the slot and half. Meanwhile the data
+beats are captured, the nibble swizzle is undone, and the crossbar puts each
+chunk into word order. Each word is written to its own bank.
+
+The table follows one WR whose first half is in phase 0 of core cycle 0, with
+``WR_LAT`` = 6, so its data is on the pins in cycles 3 to 6. Edge n is the
+n-th rising core edge after cycle 0, so what is on the pins in cycle 0 is
+captured at edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Step
+   * - 1
+     - The command registers capture both phases. They run on the
+       always-enabled gate, so they see all commands. ``cmd_active`` is
+       registered here and opens the ingress gate during cycle 1.
+   * - 2
+     - First gated ingress edge. Decode of a phase-0 first half, open-row
+       lookup. A phase-1 first half is decoded at edge 3.
+   * - 3 and 4
+     - Unswizzle, with PA[37:6] at edge 3 and the window test, slot and half
+       at edge 4.
+       The event leaves the ingress, a tracker entry is taken and the slot's
+       valid bit is cleared.
+   * - 4
+     - The data beats of cycle 3 (chunk 0) are captured.
+   * - 5
+     - Nibble unswizzle, data and check split, chunk 0 registered.
+   * - 6 and 7
+     - Crossbar stages.
+   * - 8
+     - Chunk 0 is queued, or bypasses an empty queue into the SRAM input
+       register of its two banks.
+   * - 9
+     - SRAM write of chunk 0. Chunks 1 to 3 follow at edges 10 to 12.
+   * - 13
+     - The check entry (16 check bytes) is written to its check bank, seven
+       cycles after the last data beat was on the pins.
+   * - 14
+     - The valid bit is set, if the write still holds the right to set it.
+
+So data reaches its SRAM write six cycles after it was on the pins. A burst
+that starts in phase 1 is realigned by holding two beats, which makes each
+step from edge 5 on one cycle later, seven cycles in all. These figures hold
+when no read claim holds the bank (see the bank scheduler below).
+
+A subchannel carries one line in four core cycles (16 beats at four a cycle),
+so both together give one line every two core cycles, which is the block's
+throughput target. The workload run of the testbench measures it.
+
+Staging
+-------
+
+Whether a write is stored, and when its line becomes valid, is decided by the
+rules under Staging in the interface specification. Here is how the design
+keeps them.
+
+Each subchannel has eight tracker entries in the bank scheduler. A staged WR
+takes the next entry when its event arrives (edge 4) and records its slot.
+The entry counts the eight word writes and the check-entry write as they
+reach SRAM, and notes a drop or a missing data phase. When all nine are done
+it retires, and sets the slot's valid bit unless it has lost the right to.
+
+Every clear removes that right from the writes that were decoded before it.
+A staged WR marks every older busy entry of its slot as superseded, a WRP
+marks them cancelled, and disabling stores, a write without an open row or a
+tracker overrun cancels every busy entry of both subchannels. A clear of a
+slot and a set of the same slot in one cycle leave it clear.
+
+Both events of one cycle (one per subchannel) are applied in decode order:
+an earlier phase first, and subchannel a before b for the same phase. The
+queues keep that order too, so the younger of two same-slot writes also
+reaches every bank last and its data is what the slot holds.
+
+The valid bit is cleared at decode, long before the write's first word reaches
+SRAM. A read that meets a line being written therefore returns not valid
+instead of a mix of old and new words.
+
+Bank scheduler
+--------------
+
+The buffer is direct-mapped. Half h is slot bit 0, and the bank address is
+slot bits 8 to 1. Word w of a line in half h lives in bank 8h + w, and its 16
+check bytes in one 128-bit entry of check bank h. Chunk k of a line carries
+word pair p = ``BURST_ORDER[k]``, so it writes banks 8h + 2p and 8h + 2p + 1.
+The check entry is collected per tracker entry and written once, after the
+last chunk, because the 256x128 macro has no write mask.
+
+Each of the 18 banks has one port per core cycle and a write queue of
+``WQ_DEPTH`` entries (D below, 2 in this design). Reads claim the port ahead
+of the access. A read beat needs five banks. Beat 0 claims banks 8h + 0 to 3
+and check bank h, and beat 1 claims banks 8h + 4 to 7 and check bank h
+again. A
+beat is granted only in a cycle at whose start each of its five queues holds
+at most D - 1 entries, so each of them still has room for one more write. In
+each cycle a bank's port goes to:
+
+#. a granted read beat, else
+#. the oldest queued write, else
+#. an arriving write, which bypasses the empty queue.
+
+A write that cannot take the port waits in the queue. An arrival that would
+leave more than D entries after that cycle's port use is dropped, the younger
+of two first. Its line stays invalid until it is written again, and
+``STATUS.OVERFLOW`` is set. DFI is never stalled.
+
+Queue occupancy
+~~~~~~~~~~~~~~~
+
+Let q be a queue's entries at the start of a cycle and a the writes that
+arrive in it. An unclaimed cycle serves one write and ends with
+max(q + a - 1, 0). A claimed cycle serves none and ends with q + a.
+
+The arrivals are limited by the write path. A line's chunks reach their banks
+in four consecutive cycles in burst order, which is the same for every write,
+and bursts of one subchannel start at least four cycles apart once realigned.
+So one subchannel reaches a given bank at most once in any four cycles. A bank
+sees at most two arrivals in a cycle (a double arrival, one per subchannel),
+and none in the three cycles before a double arrival.
+
+*Writes alone.* A single arrival leaves q unchanged, and a double arrival
+into an empty queue leaves one entry, which drains in the next cycle because
+nothing arrives then. A queue never holds more than one entry, at any depth,
+so line acceptance does not depend on ``WQ_DEPTH``.
+
+*With reads.* A single arrival never overflows. A claimed cycle starts with
+at most D - 1 and ends with at most D, and an unclaimed one ends with at most
+q. A double arrival in an unclaimed cycle ends with q + 1, and q is at most
+D - 1 here, because the cycle before had no arrival and either served a write
+or was claimed (which needs at most D - 1). That leaves one way to overflow,
+a double arrival in a claimed cycle that starts with exactly D - 1 entries. It
+ends with D + 1, and the younger arrival is dropped.
+
+*Where it happens first.* A data bank is claimed by one beat only, and the
+engine issues at most one beat a cycle, in order, so a data bank is claimed at
+most every other cycle. For a claimed cycle with a double arrival, the cycle
+before is unclaimed and has no arrival. To start at D - 1 the queue must then
+have started that cycle with D, which a cycle without arrivals cannot leave
+behind. So at depths 2 and 3 a data bank never overflows. Check bank h is
+claimed by both beats of each read of half h, so it can be claimed in every
+cycle and its queue can wait at D - 1 while reads go on. That is where an
+overflow happens first.
+
+.. list-table:: Worst case per depth
+   :header-rows: 1
+   :widths: 12 16 22 50
+
+   * - D
+     - Writes alone
+     - Worst with reads (data bank, check bank)
+     - What an overflow needs
+   * - 1
+     - 1
+     - 1, 1
+     - A double arrival at any of the five banks of a beat, in the cycle in
+       which that beat holds the port.
+   * - 2
+     - 1
+     - 2 (never overflows), 2
+     - A double arrival at check bank h with one entry waiting, which needs
+       the check bank claimed in four of the five cycles from one double
+       arrival to the next.
+   * - 3
+     - 1
+     - 2 (never overflows), 3
+     - A double arrival at check bank h with two entries waiting, which needs
+       it claimed in all five of those cycles.
+
+A deeper queue therefore lets more reads of one half run alongside full-rate
+writes before a line is lost, which is what the requirements ask of
+``WQ_DEPTH``.
+
+*Overflow at the configured depth.* Both subchannels write lines of one half
+h, with their bursts in lockstep, so their chunks and then their check entries
+arrive in pairs every four cycles. The compute side reads lines of half h back
+to back, so that a beat is offered in every cycle. Counting cycle 0 as the one
+in which the first pair's chunk 0 reaches its banks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 16 14 22 20
+
+   * - Cycle
+     - Arrivals at check bank h
+     - Entries at start
+     - Beat
+     - Claim
+     - Entries at end
+   * - 4
+     - 2 (first pair)
+     - 0
+     - beat 0
+     - granted
+     - 2
+   * - 5
+     - 0
+     - 2
+     - beat 1
+     - refused, a write is served
+     - 1
+   * - 6
+     - 0
+     - 1
+     - beat 1
+     - granted
+     - 1
+   * - 7
+     - 0
+     - 1
+     - beat 0
+     - granted
+     - 1
+   * - 8
+     - 2 (second pair)
+     - 1
+     - beat 1
+     - granted
+     - 2, the younger arrival is dropped
+
+The dropped check entry belongs to the younger line of the second pair (the
+one on subchannel b when both start in the same phase), which never becomes
+valid. The data banks of half h hold at most two entries in this sequence.
+The read engine only keeps this pace while the response FIFO has room, so
+the traffic starts with an empty response FIFO and ``cmp_rsp_ready`` held
+at 1.
+
+Note that the same traffic delays writes. While the check bank holds one
+waiting entry and is claimed every cycle, that entry waits, so a line can
+become valid later than the seven cycles of the write path. The interface
+specification states the read-after-write bound with that condition.
+
+Read path
+---------
+
+A request crosses from the cmp clock through a four-entry request FIFO in
+flops with Gray pointers. The core side's synchronizer of the write pointer
+runs on the free clock, so a new request wakes the read region. The read
+engine takes at most one request every two core cycles. It tests the window
+and computes the slot with the same selectors as the write side, and reserves
+both of the line's entries in the response FIFO before anything else.
+
+The engine then claims beat 0. At its grant it samples the slot's valid bit
+(the lookup), and from then on it watches the slot for any clear. Beat 1 is
+claimed next. If the watch sees a clear before beat 1's SRAM read, the status
+becomes not valid. Data is zeroed for every status but valid, and a line
+outside the window is not read from SRAM at all. Both beats go into the
+response FIFO, then the status and last column, and only then does the line
+pointer move, so the cmp side always releases a line whole, with one status.
+
+The response FIFO holds 32 lines in five 64x64 two-clock register files (one
+64-bit column each, addressed by line and beat) plus a flop column for status
+and last. Its pointers count lines in Gray code. On the cmp side a registered
+output stage drives ``cmp_rsp_*``.
+
+The engine can produce one line every two core cycles (1.876 ns), while the
+cmp side takes one every two cmp cycles (2.5 ns). A burst of reads therefore
+fills the 32-line response FIFO in about 240 ns, and from then on the engine
+runs at the cmp side's pace.
+
+Map and probe
+=============
+
+The map tables are the nibble tables, U (32 rows of 33 bits), the lane table,
+the burst order, ``WR_LAT``, the capture window and the nine slot selectors.
+Each sits as core registers next to its user, on one map bus that the map
+control drives from AXI or from the probe. Each table returns its read value
+on the same bus. The tables can be written only with stores disabled and the
+pipeline empty, so no line is ever stored under a half-written map.
+
+The probe works while armed over AXI with stores disabled. Each mode needs
+training lines written by the host with a known pattern.
+
+Nibble mode, bit t
+  Every data nibble of the line holds 1 << t. In each pin nibble exactly one
+  pin is then 1 in all 16 beats, and that pin is bit t of the nibble. Four
+  rounds (t = 0 to 3) give the whole nibble table of the data pins.
+
+Lane mode
+  Line byte n holds n. After the nibble tables, the byte found at input lane
+  i of chunk k with value v says that chunk k carries pair v[5:4] and that
+  output lane 16s + v[3:0] takes input lane i.
+
+Map mode
+  Every 32-bit dword of the line holds the line's own PA[37:6]. Each sampled
+  write gives one pair (x, p) with p = U x over GF(2). The probe keeps a basis
+  in echelon form and reduces each new sample against it, one row a cycle. A
+  new independent x raises the rank. A dependent x whose reduced p is not zero
+  means the samples disagree with any linear map, and sets ``MAP_ERR``.
+
+As an example, on an 8-channel host with a 4 KB channel interleave, PA[14:12]
+is the same on every line of this DIMM. Those three PA bits then come from the
+constant column of U, and their rows have no coordinate part. The slot
+proposal skips them and takes the nine lowest PA bits that do vary, PA[11:6]
+and PA[17:15], so all 512 slots are used. On a single-rank DIMM the rank bit
+never changes, so the rank stays at 32 and ``PROBE_MISSING`` reports
+coordinate 31. Its column of U is left at 0, which is harmless because that
+coordinate is always 0.
+
+The check nibbles cannot be learned this way, because the host computes the
+check bits and no marker in the data can reach them. Their table is written
+over AXI from board data.
+
+Clocks and clock gating
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 46
+
+   * - Clock
+     - Source
+     - Period
+     - Clocks
+   * - core
+     - ``clk_core``, west edge
+     - 0.938 ns
+     - The trunk, four regional gates, the command-register gate and the
+       free-running logic
+   * - cfg
+     - The divide gate on the trunk, near the AXI logic
+     - 1.876 ns
+     - AXI slave, forwarded on ``clk_cfg``
+   * - cmp
+     - ``clk_cmp``, north edge
+     - 1.25 ns
+     - The cmp side of the read gather, read clocks of the response FIFO
+   * - test
+     - ``clk_core`` and ``clk_cmp`` in shift mode
+     - 10 ns
+     - Scan shift
+
+Targets at the slow corner are an insertion delay of at most 350 ps for core
+and cmp and 420 ps for cfg, and a skew of at most 80 ps among the registers
+of each domain across regions.
+
+Trunk and regional gates
+------------------------
+
+``clk_core`` enters on the west edge near the height of the boundary between
+the south band and the macro band. A buffered trunk, placed and routed by our
+own script, runs east along that boundary to four regional clock gates. It
+goes around the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Gate
+     - Site
+     - Clocks
+   * - ``u_gate_ingress``
+     - south band, west of the keep-out
+     - Both ingresses, both unswizzles and their table, the probe, the map
+       control
+   * - ``u_gate_xbar``
+     - south band, centre
+     - The crossbar
+   * - ``u_gate_banks``
+     - macro band, centre channel
+     - The bank scheduler and the 18 bank SRAM clocks
+   * - ``u_gate_read``
+     - north band
+     - The core side of the read gather and the write clocks of the
+       response FIFO
+   * - ``u_gate_cmd``
+     - beside ``u_gate_ingress``, always enabled
+     - The DFI command registers
+   * - ``u_gate_cfg``
+     - on the trunk, north-west
+     - The AXI slave and ``clk_cfg``
+
+Each gate's planned arrival is the insertion target less the latency of its
+region's subtree. The sites and planned arrivals are set in the floorplan
+script and frozen with the outline, and the routed arrival at each gate must
+fall within 25 ps of its plan. The clock report (``scripts/clock_report.py``)
+prints planned against routed arrival for each gate.
+
+A gate's enable is the OR of the command-active flag (ingress gate only),
+registered hold terms from the units' busy outputs, ``CTRL.FORCE_ON``, map
+activity, and the synchronized reset. Synthesis adds local gates behind the
+regional ones. At least 90% of flops sit behind a regional or local gate. Only
+these run free: the command registers, the wake-up logic, the reset
+synchronizers and the core reset delay, the divider's toggle register, and
+the core-side synchronizer of the request FIFO's write pointer.
+
+Command-register gate
+---------------------
+
+The port registers of each interface must stay within 20 ps of their mean
+arrival at SS and FF, inside sign-off's own limit for port registers. The DFI
+command registers must run free, while the data registers sit behind the
+ingress gate. So the command registers take their clock from the trunk at the
+ingress gate site through an always-enabled gate of the same cell as the
+regional gates, and both groups see the same insertion.
+
+cfg divide gate and ``clk_cfg``
+-------------------------------
+
+The cfg clock is a clock gate on the trunk whose enable is a register that
+toggles every core cycle. cfg is therefore core divided by two, high in the
+first half of every other core cycle (469 ps high in 1.876 ns), and it shares
+the core source, so paths between core and cfg are timed as synchronous. The
+toggle register is loaded with a known value at the edge where the reset
+request first asserts and keeps toggling through the reset, so cfg edges go
+on while the block is in reset and are defined after power-up. In shift mode
+the gate's test enable opens it.
+
+The AXI port runs on cfg, so the block forwards that clock on ``clk_cfg``. It
+is taken from a cfg leaf whose arrival at the pin matches the mean arrival at
+the AXI registers within 30 ps at SS and FF. The manager's view of the port
+budget and the registers' view then agree.
+
+SRAM clocks
+-----------
+
+The SRAM clock pins hang on the banks and read trees about 40 ps early at SS.
+The macros need 50 ps of hold, while a scan flop's clock-to-output at FF
+leaves only about 27 ps after the 8 ps hold uncertainty. Clocking the macro
+40 ps before its input registers covers the rest, so far fewer hold buffers
+are needed. The macro pins are not registers, so the 80 ps skew figure counts
+registers only, and the macro offsets are planned and reported beside it.
+Figures from the macro models are typical-only and are estimates.
+
+Regional enable budget
+----------------------
+
+Write data can follow its command by three cycles, so the wake-up has no
+slack in cycles. The command register launches at edge 1, the enable is one
+level of OR, and the gate must pass edge 2. This is the hardest timing in the
+block, and it closes with no exception.
+
+We time it with the setup equation of *PrimeTime timing analysis basics*,
+section 2 of the notes on OCV derating. The late factor of 1.05
+goes on the launch clock and the data, the early factor of 0.95 on the
+capture clock, and the part of the clock path that both share is credited
+back. Note that the worked example in that section puts the early factor on
+the launch clock and the late one on the capture clock. For setup that
+direction gains slack instead of losing it, so we use the direction that the
+timer and sign-off apply.
+
+The launching register sits at full insertion, about 350 ps, and the gate is
+captured near the root, at about 110 ps. For the ingress gate the whole trunk
+up to its site is shared with the command register's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ps
+   * - Period
+     - 938
+   * - Launch clock, 350 x 1.05
+     - -367.5
+   * - Capture clock, 110 x 0.95
+     - +104.5
+   * - Setup uncertainty, 3% of the period
+     - -28
+   * - Common-trunk credit, (1.05 - 0.95) x 110
+     - +11
+   * - Left for clock-to-output, decode, wire and the gate's setup
+     - 658
+   * - Register clock-to-output at SS, LVT, 1.05 x about 60 (estimate)
+     - -63
+   * - Clock-gate setup at SS (estimate)
+     - -45
+   * - Left for decode and wire
+     - about 550
+
+About 280 ps is lost to clock latency, derates and uncertainty. A gate that
+arrives 25 ps before its plan, the most that the floorplan allows, takes
+another 24 ps. For a gate whose enable terms come from another region, only
+the trunk up to the point where the branches part is shared, so its credit is
+a few ps smaller. The enables are therefore a register and one level of OR,
+with the register placed toward its gate. Hold is not a concern on this path,
+because the launch clock arrives about 240 ps after the capture clock.
+
+Scan
+----
+
+Scan is muxed-D. Scan flops replace plain flops after the floorplan, and the
+16 chains are stitched by location after global placement. Chains stay
+inside one clock domain, and none ends on a synchronizer's first stage. In
+shift mode ``scan_en`` is 1 by case analysis, ``test`` runs at 100 MHz on
+both clock pins, and each clock gate is opened by its test enable. The RTL uses
+synchronous resets behind reset synchronizers, because the kit's scan flops
+have no reset pin.
+
+Resets
+======
+
+Each reset pin goes through a two-stage synchronizer in its own domain, for
+assertion as well as release. The plan asserted the resets asynchronously.
+We changed that because an asynchronously falling ``cmp_req_ready`` takes
+625 ps to reach the cluster. At one cmp edge the cluster can still see it at
+1 and count a request as accepted that the block, already in reset, never
+recorded. Flops of one domain would also sample an asynchronous assertion in
+different cycles.
+
+Core reset sequence
+-------------------
+
+#. The synchronized request asserts. From that edge the AXI ready outputs are
+   0, and the request crosses to the cmp side, which lowers
+   ``cmp_req_ready`` from a flop.
+#. Five core cycles after the request, the core and cfg logic enter reset.
+   By then the cmp side has stopped accepting requests.
+#. Every regional gate is forced open while any reset is asserted, and the
+   cfg divider keeps running, so every gated flop sees the reset.
+#. The cmp side flushes both FIFOs by whole lines and answers every request
+   that it accepted and has not answered with two aborted beats.
+#. On release the request drops through the same synchronizer, and the core
+   logic leaves reset with it.
+
+Minimum lengths
+---------------
+
+The minimum length of each reset covers every clock, pipeline and handshake
+that the reset must clear. We count it in cycles of the reset's own domain,
+with the other domain's times converted and rounded up. A two-stage
+synchronizer sees a held request at its second stage one to two of its own
+periods after the request rises, and the logic behind it acts at the next
+edge, as section "A held request still needs two synchronizer stages" of
+*Reset release and clock-domain handshakes* works through. A round trip
+through a pair of synchronizers adds both directions, as in the section on
+the six-event handshake in numbers of the same lesson.
+
+.. list-table:: rst_core_n
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - Core cycles
+   * - Pin to synchronized request, two stages
+     - 2
+   * - Request to core logic reset. The cmp side must stop first, and two
+       cmp stages and a flop take at most three cmp periods (3.75 ns), which
+       is four core cycles, plus one cycle of margin
+     - 5
+   * - Gate wake-up, from the forced-open enable to the first gated edge
+     - 1
+   * - One cfg edge under reset, cfg edges coming every second core edge
+     - 2
+   * - FIFO flush handshake in both domains. The zeroed core-side pointers
+       reach the cmp side and it acts (3 cmp periods, 4 core cycles), then
+       the cmp side's flushed pointers come back through the core side's two
+       stages (2 core cycles)
+     - 6
+   * - Minimum low time of ``rst_core_n``
+     - 16
+
+The cfg edge and the flush both start at the first gated edge, so the sum
+holds two cycles of margin where they overlap.
+
+.. list-table:: rst_cmp_n
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - cmp cycles
+   * - Pin to synchronized cmp reset, two stages
+     - 2
+   * - The core side sees the cmp reset through two core stages, its read
+       region's gate opens (3 core cycles, 2.81 ns), and it flushes the read
+       engine and its FIFO pointers
+     - 3
+   * - The zeroed core-side pointers come back through the cmp side's two
+       stages, and the cmp logic acts at the next edge
+     - 3
+   * - Minimum low time of ``rst_cmp_n``
+     - 8
+
+Both lengths also bring the block out of an unknown power-up state. The
+synchronizers, the five-cycle delay line and the gate latches need only
+their own clock edges with the pin held low, and each control flop then
+sees a reset edge. The four-state reset simulation checks that no control
+output is unknown after these lengths.
+
+What each reset alone does
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - State
+     - ``rst_core_n`` alone
+     - ``rst_cmp_n`` alone
+   * - Valid bits, write queues, trackers
+     - cleared
+     - kept
+   * - Open-row tables
+     - every entry invalid
+     - kept
+   * - CTRL, STATUS, probe state
+     - reset values (stores disabled)
+     - kept
+   * - Map tables
+     - reset values
+     - kept
+   * - SRAM contents
+     - kept, but no line is valid
+     - kept
+   * - AXI slave
+     - reset, an outstanding response is abandoned
+     - kept
+   * - DFI snooping
+     - stops, resumes after release with stores disabled
+     - not affected
+   * - Read engine and the core side of both FIFOs
+     - reset
+     - flushed
+   * - cmp side (request FIFO write side, response read side, output stage,
+       outstanding count)
+     - keeps running, flushes, answers with aborted beats
+     - reset, outstanding requests discarded
+
+Both resets together do both, and no aborted beats are sent, because the cmp
+side is itself in reset. The behaviour at the ports, with its timing bounds,
+is in the interface specification under Resets.
+
+Power and IR drop
+=================
+
+The specification's limits take 4 mW for each 256x64 macro, 7 mW for each
+256x128 and 2 mW for each register file, 88 mW for the 23 macros. Over a core
+of 0.047 mm2 that alone is about 1.9 W/mm2. The logic's share
+comes from the workload run's activity and is to be measured.
+
+The limit on static IR drop is 2% per rail. The chip's own grid will add its
+drop to ours at integration, so the block's design target is 1% per rail,
+leaving the other 1% to the chip.
+
+The grid has followpins on M1 and straps on M5, M6 and M7. The M5 straps run
+over the macros, whose supply pins are on M4, and over the channels. The M7
+straps are the block's supply pins. No strap crosses the keep-out, so the
+straps on each side of it are placed to carry its share.
+
+Floorplan
+=========
+
+The floorplan below is derived from the plan's first estimates. It is
+recomputed from the first synthesis and frozen at RTL freeze, together with
+the gate sites and their planned arrivals.
+
+Outline
+-------
+
+The outline is a landscape rectangle of 1.3:1 at 52% starting utilization of
+cells and macros over the core less the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - um2
+   * - Cells after scan (first estimate)
+     - 8,700
+   * - 16 x fakeram_256x64, 16.72 x 42.0 um
+     - 11,236
+   * - 2 x fakeram_256x128, 16.72 x 84.0 um
+     - 2,809
+   * - 5 x fakeregfile_64x64, 8.36 x 28.0 um
+     - 1,170
+   * - Cells and macros
+     - 23,915
+   * - Over 52%
+     - 45,990
+   * - Plus the keep-out, 30 x 30 um
+     - 46,890
+
+With a width of 1.3 times the height, the core is 246.9 x 189.9 um, which we
+round to 247 x 190 um (51.96% utilization).
+
+Keep-out
+--------
+
+The keep-out is 30 x 30 um, with its west edge at 58% of the core width
+(x = 143.3 um) and its south edge at 16% of the core height (y = 30.4 um). It
+lies in the south band, between the ingress and the banks, and clear of the
+macro band. The top places its thermal sensor and process monitor there, over
+the die's hot spot, so the block puts no cells and no wires on M1 to M7 in
+it, supply straps included.
+
+Bands
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Band
+     - y (um)
+     - Contents
+   * - South
+     - 0 to 62
+     - DFI ingress a in the west half and b in the east half along the south
+       edge, probe and unswizzle west of the keep-out, crossbar in the centre
+       just below the macro band
+   * - Macro band
+     - 62 to 148
+     - Five column pairs of macros, 84 um high, with 1 um above and below
+   * - North
+     - 148 to 190
+     - The five response FIFO macros in a row, the read gather, the request
+       FIFO and the compute port's registers along the north edge. AXI and
+       cfg logic in the north-west
+
+In the macro band each column is two 256x64 macros high, or one 256x128. Half
+A's banks 0 to 7 fill the two western pairs, the check banks the centre pair,
+and half B's banks 8 to 15 the two eastern pairs. All macro pins are on M4 on
+the macro's left edge, so the left macro of each pair is mirrored (MY) and
+both columns face the pair's shared channel. Each bank's queue, SRAM input
+register and hold buffers sit in that channel.
+
+The plan sized the channels at about 16 um. Five pairs at 16 um need
+5 x (2 x 16.72 + 16) = 247.2 um, which is more than the 246.9 um core width.
+We therefore use 15 um channels. Five pairs then take 242.2 um, which leaves
+0.8 um at each core edge and between pairs, where no cells are placed. A
+channel of 15 um still leaves rows of at least 14 um beside the macros, which
+tap-cell insertion needs, and it carries the 139 pins of each 256x64 macro at
+0.288 um pitch. Signals between
+the south and north bands, and the trunk to the read gate, cross the band on
+M5 to M7 over the macros, which block M1 to M4 only.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 32
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - South
+     - ``dfi_a_*``, ``dfi_b_*``, each subchannel over its ingress half
+     - 388
+     - M5
+   * - North
+     - ``cmp_*``, ``clk_cmp``, ``rst_cmp_n``
+     - 361
+     - M5
+   * - West
+     - ``axi_*``, ``clk_core``, ``rst_core_n``, ``clk_cfg``
+     - 109
+     - M4 or M6
+   * - East
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+     - M4 or M6
+
+M1 to M7 carry signals and supplies. The check of the placed design against
+these rules is ``scripts/check_floorplan.py``.
+
+Sizes and budgets
+=================
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells after synthesis
+   * - DFI ingress, both
+     - 8,500
+   * - Signature probe
+     - 5,500
+   * - Address unswizzle, both
+     - 4,500
+   * - Map and AXI
+     - 5,000
+   * - Transpose crossbar
+     - 8,000
+   * - Bank scheduler at depth 2
+     - 8,500
+   * - Read gather
+     - 3,000
+   * - Total
+     - 43,000
+
+Placement adds about 15%: hold buffers at the macro inputs (about 3,500 for
+2,170 pins, of which the 320 mask pins of the register files are tied and
+need none), the clock tree, and repair. One step of ``WQ_DEPTH`` is about
+2,900 cells, all in the bank scheduler.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - WQ_DEPTH
+     - After synthesis
+     - Placed, projected
+   * - 1
+     - 40,100
+     - 46,100
+   * - 2
+     - 43,000
+     - 49,450
+   * - 3
+     - 45,900
+     - 52,800
+
+``WQ_DEPTH`` is set to the depth whose placed count comes nearest 50,000, on
+a projection from the first synthesis and the growth seen at the first
+placement. On these estimates that is 2.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the port registers and is
+the period less the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Port
+     - Budget
+     - Registers
+   * - DFI input
+     - 938 - 420 - 28 = 490 ps
+     - south edge
+   * - Compute, each way
+     - 1250 - 625 - 38 = 587 ps
+     - north edge
+   * - AXI, each way
+     - 1876 - 750 - 56 = 1070 ps
+     - north-west
+
+SRAM read
+---------
+
+The macros give read data 218 ps after the clock, 240 ps with the 10% derate
+for their typical-only model, and one register in the bank's channel takes it
+before the path to the response FIFO. The path has 938 - 240 - 28 = 670 ps
+less the register's setup and the clock derates, and the macro's early clock
+gives about 40 ps back. These are estimates.
+
+Threshold voltages
+------------------
+
+Flops and the clock tree are LVT. RVT and SLVT are allowed, with SLVT at most
+32% of cells. The port drivers in the limits are RVT cells, so the RVT
+library stays loaded.
