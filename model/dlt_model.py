@@ -752,3 +752,67 @@ def register_image(regs):
     addresses += [LANE + 4 * i for i in range(32)]
     addresses += [NIBBLE + 0x10 * s + 4 * q for s in range(2) for q in range(3)]
     return [(addr, shadow.axi_read(addr)[0]) for addr in addresses]
+
+
+# Bank scheduler
+
+AGE_LIMIT = 8
+CHECK_BANK = WORDS
+
+
+def beat_banks(beat):
+    """Queues of one half that a read beat claims: four data banks and the check bank."""
+    return [4 * beat + w for w in range(4)] + [CHECK_BANK]
+
+
+@dataclass
+class Queued:
+    item: object
+    arrival: int
+
+
+class HalfScheduler:
+    """The eight data banks and the check bank of one half, one core cycle per step.
+
+    A write that arrives in cycle t and is queued has waited k cycles at the start of
+    cycle t + k, and the age limit refuses claims from that cycle on when k >= 8.
+    """
+
+    def __init__(self, depth=2):
+        self.depth = depth
+        self.queues = [[] for _ in range(UNITS)]
+        self.cycle = 0
+
+    def may_claim(self, beat):
+        for bank in beat_banks(beat):
+            queue = self.queues[bank]
+            if len(queue) > self.depth - 1:
+                return False
+            if queue and self.cycle - queue[0].arrival >= AGE_LIMIT:
+                return False
+        return True
+
+    def step(self, arrivals=(), beat=None):
+        """One cycle; arrivals are (bank, item) in decode order, beat is 0, 1 or None.
+
+        Returns whether the beat claimed its banks, the SRAM writes as
+        (bank, item, cycles waited) and the dropped writes as (bank, item).
+        """
+        claimed = beat is not None and self.may_claim(beat)
+        held = beat_banks(beat) if claimed else []
+        written, dropped = [], []
+        for bank, queue in enumerate(self.queues):
+            incoming = [item for b, item in arrivals if b == bank]
+            if bank not in held:
+                if queue:
+                    entry = queue.pop(0)
+                    written.append((bank, entry.item, self.cycle - entry.arrival))
+                elif incoming:
+                    written.append((bank, incoming.pop(0), 0))
+            for item in incoming:
+                if len(queue) < self.depth:
+                    queue.append(Queued(item, self.cycle))
+                else:
+                    dropped.append((bank, item))
+        self.cycle += 1
+        return claimed, written, dropped

@@ -2,6 +2,7 @@
 
 import heapq
 import random
+from collections import defaultdict
 import sys
 from pathlib import Path
 
@@ -466,6 +467,131 @@ def test_core_reset_aborts_open_reads():
     assert dlt.respond(read)[0] == dm.ABORTED
     assert not dlt.store_en and dlt.regs == dm.MapRegs()
 
+
+# Bank scheduler
+
+WORST_WAIT = {1: 1, 2: 8, 3: 9}
+WORST_DATA_WAIT = {1: 1, 2: 3, 3: 3}
+# a check entry that waits longer sets the valid bit too late for the read bound of 20 cycles
+BOUND_WAIT = 14
+
+
+def run_half(dlt, depth, writes, reads, cycles=60):
+    """Drive staged writes, given as (write, command cycle) in decode order, through one
+    half's banks while a read stream wants the half in the cycles of reads."""
+    scheduler = dm.HalfScheduler(depth)
+    arrivals = defaultdict(list)
+    for write, command_cycle in writes:
+        for unit, edge in unit_edges(dlt, command_cycle).items():
+            arrivals[edge].append((unit, (write, unit)))
+
+    beat, waits, drops, refused = 0, {}, [], []
+    for cycle in range(cycles):
+        wanted = beat if cycle in reads else None
+        claimed, written, dropped = scheduler.step(arrivals[cycle], wanted)
+        if claimed:
+            beat ^= 1
+        elif wanted is not None:
+            refused.append(cycle)
+        for _, (write, unit), waited in written:
+            dlt.sram_write(write, unit)
+            waits[write.tag, unit] = waited
+        for _, (write, unit) in dropped:
+            dlt.sram_write(write, unit, dropped=True)
+            drops.append((write.tag, unit))
+    return waits, drops, refused
+
+
+def overflow_traffic(depth, reads=range(60)):
+    """One line on a, then four cycles later one line on each subchannel, all in half 0."""
+    dlt = new_block(race_map(), wr_lat=6, burst_order=(0, 1, 2, 3))
+    lines = [bytes([0x10 * (n + 1) + i % 16 for i in range(64)]) for n in range(3)]
+    xs = [WINDOW_X | 2, WINDOW_X | 4, WINDOW_X | 6 | 1 << 30]
+    writes = [staged(dlt, x >> 30 & 1, x, line) for x, line in zip(xs, lines)]
+    result = run_half(dlt, depth, list(zip(writes, [0, 4, 4])), reads)
+    statuses = [dlt.respond(dlt.lookup(dlt.regs.address.pa(x)))[0] for x in xs]
+    return dlt, writes, statuses, result
+
+
+def test_overflow_traffic_at_depth_2():
+    dlt, writes, statuses, (waits, drops, refused) = overflow_traffic(2)
+    first, second, third = writes
+    assert drops == [(third.tag, dm.WORDS)]
+    assert dlt.status & dm.OVERFLOW
+    assert statuses == [dm.VALID, dm.VALID, dm.NOT_VALID]
+
+    # the first check entry arrives at 13 under a claim and is still queued at 17
+    assert unit_edges(dlt, 0)[dm.WORDS] == 13 and unit_edges(dlt, 4)[dm.WORDS] == 17
+    assert waits[first.tag, dm.WORDS] == 5
+    assert waits[second.tag, dm.WORDS] == 8
+    assert refused == [18, 25]
+
+
+@pytest.mark.parametrize("depth, reads", [(2, range(0)), (3, range(60))])
+def test_overflow_traffic_needs_reads_and_depth_2(depth, reads):
+    dlt, _, statuses, (_, drops, _) = overflow_traffic(depth, reads)
+    assert drops == [] and not dlt.status & dm.OVERFLOW
+    assert statuses == [dm.VALID] * 3
+
+
+@pytest.mark.parametrize("depth", [1, 2, 3])
+def test_age_limit_ends_starvation(depth):
+    dlt = new_block(race_map(), wr_lat=6, burst_order=(0, 1, 2, 3))
+    writes = [staged(dlt, sub, WINDOW_X | 2 * sub + 2 | sub << 30, bytes(64)) for sub in range(2)]
+    waits, drops, _ = run_half(dlt, depth, [(w, 0) for w in writes], range(60))
+    check_waits = [waits.get((w.tag, dm.WORDS)) for w in writes if (w.tag, dm.WORDS) not in drops]
+    assert None not in check_waits
+    assert max(check_waits) == WORST_WAIT[depth]
+    assert depth == 1 or not drops
+
+
+def burst_arrivals(rng, cycles, order):
+    """Both subchannels writing one half at random spacing, as (bank, (phase, sub)) per cycle."""
+    arrivals = defaultdict(list)
+    for sub in range(2):
+        phase = rng.randrange(16)
+        while phase < 2 * cycles:
+            first, realign = divmod(phase + 6, 2)
+            for k, p in enumerate(order):
+                for w in (2 * p, 2 * p + 1):
+                    arrivals[first + 6 + realign + k].append((w, (phase, sub)))
+            arrivals[first + 10 + realign].append((dm.CHECK_BANK, (phase, sub)))
+            phase += 8 + rng.choice([0, 0, 0, 1, 2, 5, 11])
+
+    # decode order: by command phase, a before b
+    for cycle in arrivals:
+        arrivals[cycle].sort(key=lambda arrival: arrival[1])
+    return arrivals
+
+
+@pytest.mark.parametrize("depth", [1, 2, 3])
+def test_random_traffic_within_worst_case(depth):
+    rng = random.Random(50 + depth)
+    arrivals = burst_arrivals(rng, 3000, rng.sample(range(4), 4))
+    scheduler = dm.HalfScheduler(depth)
+    beat = None
+    for cycle in range(3000):
+        if beat is None and rng.random() < 0.8:
+            beat = 0
+        claimed, written, dropped = scheduler.step(arrivals[cycle], beat)
+        for bank, _, waited in written:
+            worst = WORST_WAIT[depth] if bank == dm.CHECK_BANK else WORST_DATA_WAIT[depth]
+            assert waited <= min(worst, BOUND_WAIT)
+        for bank, _ in dropped:
+            assert claimed and bank in dm.beat_banks(beat)
+        if claimed:
+            beat = 1 if beat == 0 else None
+        assert all(len(queue) <= depth for queue in scheduler.queues)
+
+
+def test_writes_alone_hold_one_entry():
+    rng = random.Random(60)
+    arrivals = burst_arrivals(rng, 2000, [3, 1, 0, 2])
+    scheduler = dm.HalfScheduler(3)
+    for cycle in range(2000):
+        _, _, dropped = scheduler.step(arrivals[cycle])
+        assert not dropped
+        assert all(len(queue) <= 1 for queue in scheduler.queues)
 
 # Registers
 

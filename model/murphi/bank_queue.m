@@ -6,23 +6,32 @@ const
   CHECK_BANK: true;
   -- one subchannel reaches a bank at most once in this many cycles
   ARRIVAL_GAP: 4;
-  -- cycles a queued write may wait before the read bound of a line is missed
-  WAIT_LIMIT: 4;
+  -- no claim while the oldest queued write has waited this many cycles
+  AGE_LIMIT: 8;
+  -- longest wait of a check entry that still meets the read bound of 20 cycles
+  BOUND_WAIT: 14;
+
+  -- expected results, set by run.sh for each depth and bank
+  MAX_WAIT: 8;
+  MAX_COUNT: 2;
+  DROPS: true;
 
 type
   count_t: 0..WQ_DEPTH;
-  wait_t: 0..WAIT_LIMIT;
+  wait_t: 0..BOUND_WAIT;
   gap_t: 0..ARRIVAL_GAP-1;
   sub_t: 0..1;
 
 var
   count: count_t;
-  -- cycles each queued write has waited, oldest first
+  -- cycles each queued write has waited at the start of a cycle, oldest first
   wait: array [0..WQ_DEPTH-1] of wait_t;
   gap: array [sub_t] of gap_t;
   read_gap: 0..1;
   -- a read has been claimed since the queue was last empty
   read_seen: boolean;
+  -- the last cycle dropped a write
+  dropped: boolean;
 
 procedure push();
 begin
@@ -39,6 +48,15 @@ begin
   count := count - 1;
 end;
 
+function claim_allowed(): boolean;
+begin
+  if count > WQ_DEPTH - 1 then return false; endif;
+  if count > 0 then
+    if wait[0] >= AGE_LIMIT then return false; endif;
+  endif;
+  return true;
+end;
+
 startstate "reset"
 begin
   count := 0;
@@ -46,6 +64,7 @@ begin
   for s: sub_t do gap[s] := 0; endfor;
   read_gap := 0;
   read_seen := false;
+  dropped := false;
 end;
 
 ruleset arrive_a: boolean; arrive_b: boolean; want_read: boolean do
@@ -61,7 +80,7 @@ ruleset arrive_a: boolean; arrive_b: boolean; want_read: boolean do
     if arrive_b then arrivals := arrivals + 1; endif;
 
     -- claim at the start of the cycle
-    claimed := want_read & count <= WQ_DEPTH - 1;
+    claimed := want_read & claim_allowed();
     if claimed then
       read_seen := true;
       if !CHECK_BANK then read_gap := 1; endif;
@@ -83,12 +102,14 @@ ruleset arrive_a: boolean; arrive_b: boolean; want_read: boolean do
       push();
       arrivals := arrivals - 1;
     endwhile;
-    if arrivals > 0 & !claimed then error "write dropped in a cycle without a read claim"; endif;
+    dropped := arrivals > 0;
+    if dropped & !claimed then error "write dropped in a cycle without a read claim"; endif;
+    if dropped & !(arrive_a & arrive_b) then error "write dropped without a second arrival"; endif;
 
     -- age the writes still queued
     for i: 0..WQ_DEPTH-1 do
       if i < count then
-        if wait[i] = WAIT_LIMIT then error "queued write starved past the read bound"; endif;
+        if wait[i] = BOUND_WAIT then error "queued write starved past the read bound"; endif;
         wait[i] := wait[i] + 1;
       endif;
     endfor;
@@ -103,6 +124,27 @@ ruleset arrive_a: boolean; arrive_b: boolean; want_read: boolean do
     if arrive_b then gap[1] := ARRIVAL_GAP - 1; endif;
   end;
 end;
+
+-- Worst case of this depth and bank, reached and not exceeded
+
+invariant "no queued write waits longer than the worst case"
+  forall i: 0..WQ_DEPTH-1 do i < count -> wait[i] <= MAX_WAIT end;
+
+cover "a queued write waits the worst case"
+  exists i: 0..WQ_DEPTH-1 do i < count & wait[i] = MAX_WAIT end;
+
+invariant "the queue never holds more than the worst case"
+  count <= MAX_COUNT;
+
+cover "the queue holds the worst case"
+  count = MAX_COUNT;
+
+-- DROPS picks which of these two has force; the other holds trivially.
+invariant "no write is dropped"
+  DROPS | !dropped;
+
+cover "a write is dropped"
+  !DROPS | dropped;
 
 liveness "the queue drains"
   count = 0;

@@ -38,24 +38,40 @@ check() {
   else
     echo "FAIL $name (exit $status, ${seconds} s), trace in $build/$name.log:"
     sed -n '/error trace/,/End of the error trace/p' "$build/$name.log" | grep -v '^\s*$' | head -40
+    grep 'not hit' "$build/$name.log"
     failed=$((failed + 1))
   fi
 }
 
 check line_valid "$here/line_valid.m"
 
-# The bank model is checked at every queue depth, for a data bank and a check bank.
-for depth in 1 2 3; do
-  for bank in data check; do
-    name=bank_queue_${bank}_$depth
-    is_check=false
-    [ $bank = check ] && is_check=true
-    sed -e "s/^  WQ_DEPTH: .*/  WQ_DEPTH: $depth;/" \
-        -e "s/^  CHECK_BANK: .*/  CHECK_BANK: $is_check;/" \
-        "$here/bank_queue.m" > "$build/$name.m"
-    check "$name" "$build/$name.m"
-  done
-done
+# The bank model is checked at every queue depth, for a data bank and a check
+# bank, against the worst wait, the worst occupancy and whether a drop is
+# reachable. Each worst case must be reached and never exceeded.
+while read -r -u 3 depth bank max_wait max_count drops; do
+  name=bank_queue_${bank}_$depth
+  is_check=false
+  [ "$bank" = check ] && is_check=true
+  sed -e "s/^  WQ_DEPTH: .*/  WQ_DEPTH: $depth;/" \
+      -e "s/^  CHECK_BANK: .*/  CHECK_BANK: $is_check;/" \
+      -e "s/^  MAX_WAIT: .*/  MAX_WAIT: $max_wait;/" \
+      -e "s/^  MAX_COUNT: .*/  MAX_COUNT: $max_count;/" \
+      -e "s/^  DROPS: .*/  DROPS: $drops;/" \
+      "$here/bank_queue.m" > "$build/$name.m"
+  if [ "$(grep -c -E "^  (WQ_DEPTH: $depth|CHECK_BANK: $is_check|MAX_WAIT: $max_wait|MAX_COUNT: $max_count|DROPS: $drops);" "$build/$name.m")" -ne 5 ]; then
+    echo "FAIL $name: the constants of bank_queue.m could not be set"
+    failed=$((failed + 1))
+    continue
+  fi
+  check "$name" "$build/$name.m"
+done 3<<'END'
+1 data  1 1 true
+1 check 1 1 true
+2 data  3 2 false
+2 check 8 2 true
+3 data  3 2 false
+3 check 9 3 true
+END
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
