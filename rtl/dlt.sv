@@ -199,6 +199,8 @@ module dlt #(
   wire [8:0]   ev_slot_a;
   wire [2:0]   ev_tag_a;
   wire         ev_first_phase_a;
+  wire         ev_no_row_a;
+  wire         ev_overrun_a;
   wire         chunk_valid_a;
   wire [1:0]   chunk_index_a;
   wire [2:0]   chunk_tag_a;
@@ -239,6 +241,10 @@ module dlt #(
     .ev_slot(ev_slot_a),
     .ev_tag(ev_tag_a),
     .ev_first_phase(ev_first_phase_a),
+    .ev_no_row(ev_no_row_a),
+    .ev_overrun(ev_overrun_a),
+    .dec_row_valid(),
+    .dec_first_phase(),
     .chunk_valid(chunk_valid_a),
     .chunk_index(chunk_index_a),
     .chunk_tag(chunk_tag_a),
@@ -269,6 +275,8 @@ module dlt #(
   wire [8:0]   ev_slot_b;
   wire [2:0]   ev_tag_b;
   wire         ev_first_phase_b;
+  wire         ev_no_row_b;
+  wire         ev_overrun_b;
   wire         chunk_valid_b;
   wire [1:0]   chunk_index_b;
   wire [2:0]   chunk_tag_b;
@@ -309,6 +317,10 @@ module dlt #(
     .ev_slot(ev_slot_b),
     .ev_tag(ev_tag_b),
     .ev_first_phase(ev_first_phase_b),
+    .ev_no_row(ev_no_row_b),
+    .ev_overrun(ev_overrun_b),
+    .dec_row_valid(),
+    .dec_first_phase(),
     .chunk_valid(chunk_valid_b),
     .chunk_index(chunk_index_b),
     .chunk_tag(chunk_tag_b),
@@ -349,6 +361,7 @@ module dlt #(
     .map_wdata(map_wdata),
     .map_rdata(map_rdata_xbar),
     .burst_order(burst_order),
+    .map_reject(),
     .chunk_valid_a(chunk_valid_a),
     .chunk_index_a(chunk_index_a),
     .chunk_tag_a(chunk_tag_a),
@@ -419,6 +432,8 @@ module dlt #(
     .ev_slot_a(ev_slot_a),
     .ev_tag_a(ev_tag_a),
     .ev_first_phase_a(ev_first_phase_a),
+    .ev_no_row_a(ev_no_row_a),
+    .ev_overrun_a(ev_overrun_a),
     .ev_valid_b(ev_valid_b),
     .ev_kind_b(ev_kind_b),
     .ev_staged_b(ev_staged_b),
@@ -427,6 +442,8 @@ module dlt #(
     .ev_slot_b(ev_slot_b),
     .ev_tag_b(ev_tag_b),
     .ev_first_phase_b(ev_first_phase_b),
+    .ev_no_row_b(ev_no_row_b),
+    .ev_overrun_b(ev_overrun_b),
     .xb_valid_a(xb_valid_a),
     .xb_pair_a(xb_pair_a),
     .xb_last_a(xb_last_a),

@@ -37,11 +37,12 @@ module dlt_clock_control (
   output logic [6:0] cycle_count
 );
 
-  localparam int RESET_DELAY = 5;
+  localparam int RESET_DELAY = 6;
 
   assign clk_free = clk_core;
 
-  // core reset: request, then the logic five cycles later
+  // core reset: request, then the logic six cycles later, once the cmp side
+  // has seen the flush and stopped accepting
   logic                   core_request;
   logic [RESET_DELAY-1:0] core_delay;
   logic                   core_flush_q;
