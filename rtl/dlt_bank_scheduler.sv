@@ -383,9 +383,9 @@ module dlt_bank_scheduler #(
                     clear_all_cmd | rd_claim_valid;
 
   // checks
-  a_chunk_entry_a: assert property (@(posedge clk) disable iff (reset)
+  a_chunk_entry_a: assert property (@(posedge clk) disable iff (reset !== 1'b0)
                                     (xb_valid_a && xb_staged_a) |-> tracker_busy_a[xb_tag_a]);
-  a_chunk_entry_b: assert property (@(posedge clk) disable iff (reset)
+  a_chunk_entry_b: assert property (@(posedge clk) disable iff (reset !== 1'b0)
                                     (xb_valid_b && xb_staged_b) |-> tracker_busy_b[xb_tag_b]);
 
 endmodule

@@ -264,8 +264,8 @@ module dlt_line_tracker (
   assign active    = (|busy) | (|winner);
 
   // checks
-  a_free_tag_a: assert property (@(posedge clk) disable iff (reset) stage_a |-> !busy[{1'b0, tag_a}]);
-  a_free_tag_b: assert property (@(posedge clk) disable iff (reset) stage_b |-> !busy[{1'b1, tag_b}]);
+  a_free_tag_a: assert property (@(posedge clk) disable iff (reset !== 1'b0) stage_a |-> !busy[{1'b0, tag_a}]);
+  a_free_tag_b: assert property (@(posedge clk) disable iff (reset !== 1'b0) stage_b |-> !busy[{1'b1, tag_b}]);
 
 endmodule
 

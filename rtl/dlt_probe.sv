@@ -254,7 +254,7 @@ module dlt_probe (
   assign busy = applying | arm_delayed | arm_pending | tracker_busy_a | tracker_busy_b
               | layout_busy | elimination_busy;
 
-  assert property (@(posedge clk) disable iff (reset) ~(layout_write_valid & map_write_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(layout_write_valid & map_write_valid));
 
 endmodule
 

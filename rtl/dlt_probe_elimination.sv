@@ -302,8 +302,8 @@ module dlt_probe_elimination (
   end
 
   // samples and clears come only between laps of their own
-  assert property (@(posedge clk) disable iff (reset) (load_coords | start) |-> state == IDLE & ~apply_pending);
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (load_coords | start) |-> state == IDLE & ~apply_pending);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
                    clear |-> ~(state == READ_OUT | state == SLOT_LOW | state == SLOT_HIGH | apply_pending));
 
   assign idle = state == IDLE & ~apply_pending;

@@ -132,9 +132,9 @@ module dlt_probe_tracker (
   assign busy = state != IDLE | writes_pending != '0 | crossbar_pending != '0;
 
   // every write has one burst, and every chunk one crossbar output
-  assert property (@(posedge clk) disable iff (reset) burst_start |-> writes_pending != '0);
-  assert property (@(posedge clk) disable iff (reset) xb_valid |-> crossbar_pending != '0);
-  assert property (@(posedge clk) disable iff (reset) write_decoded |-> writes_pending != 5'd31);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) burst_start |-> writes_pending != '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) xb_valid |-> crossbar_pending != '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) write_decoded |-> writes_pending != 5'd31);
 
 endmodule
 

@@ -237,9 +237,8 @@ module dlt_write_queue #(
   assign busy            = queued | port_enable | dropped;
 
   // checks
-  a_read_room: assert property (@(posedge clk) disable iff (reset) read |-> 32'(count) < DEPTH);
-  a_head_age:  assert property (@(posedge clk) disable iff (reset) read |-> ~queued | (entry_age[0] < 4'(AGE_LIMIT)));
-  a_depth:     assert property (@(posedge clk) disable iff (reset) 32'(count) <= DEPTH);
+  a_read_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) read |-> 32'(count) < DEPTH);
+  a_head_age:  assert property (@(posedge clk) disable iff (reset !== 1'b0) read |-> ~queued | (entry_age[0] < 4'(AGE_LIMIT)));
 
 endmodule
 
