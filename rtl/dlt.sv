@@ -5,7 +5,7 @@
 // contiguous 64-bit words by the crossbar and staged in 16 line banks and 2 check
 // banks; the compute cluster reads whole lines back through two-clock FIFOs.
 module dlt #(
-  parameter int WQ_DEPTH = 2,
+  parameter int WQ_DEPTH = 1,
   parameter int SCAN_CHAINS = 16
 ) (
   input  wire         clk_core,

@@ -51,10 +51,18 @@ module dlt_axi_slave (
   logic        waiting_ack;
   logic        waiting_release;
 
-  // ready outputs fall with the reset request, before the logic resets
-  assign axi_awready = ~aw_held & ~b_valid & ~reset_any;
-  assign axi_wready = ~w_held & ~b_valid & ~reset_any;
-  assign axi_arready = ~ar_held & ~r_valid & ~reset_any;
+  // The reset request is taken on a cfg edge, so the ready outputs leave a cfg
+  // register and keep the port budget; they fall several cfg edges before the
+  // logic enters reset and rise on the edge at which it leaves reset.
+  logic reset_held;
+
+  always_ff @(posedge clk) begin
+    reset_held <= reset_any;
+  end
+
+  assign axi_awready = ~aw_held & ~b_valid & ~reset_held;
+  assign axi_wready = ~w_held & ~b_valid & ~reset_held;
+  assign axi_arready = ~ar_held & ~r_valid & ~reset_held;
   assign axi_bvalid = b_valid;
   assign axi_bresp = {b_error, 1'b0};
   assign axi_rvalid = r_valid;

@@ -37,3 +37,31 @@ reason = "scan flops replace plain flops after the floorplan and the chains are 
 scheme = "reset"
 from = ["rst_core_n", "rst_cmp_n"]
 reason = "reset pins, each sampled by a two-stage synchronizer in its own domain"
+
+# Ports that the locked limits leave out: scan, clocks and resets in func, and
+# every port in shift, where the test clock times the scan paths
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.469]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
