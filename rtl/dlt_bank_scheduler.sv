@@ -341,7 +341,7 @@ module dlt_bank_scheduler #(
   logic         read_issue_valid;
   logic [1:0]   read_issue_group;
   logic         read_sram_valid;
-  logic [1:0]   read_sram_group;
+  logic [3:0]   read_sram_select [5];
   logic         read_out_valid;
   logic [255:0] read_out_words;
   logic [127:0] read_out_check;
@@ -362,12 +362,33 @@ module dlt_bank_scheduler #(
     if (rd_claim_grant) begin
       read_issue_group <= {rd_claim_half, rd_claim_beat};
     end
-    if (read_issue_valid) begin
-      read_sram_group <= read_issue_group;
+  end
+
+  // The group select is one-hot and held once per word lane and once for the
+  // check bytes, so no register drives all 384 output multiplexers.
+  for (genvar lane = 0; lane < 5; lane++) begin : g_select
+    always_ff @(posedge clk) begin
+      if (read_issue_valid) begin
+        read_sram_select[lane] <= 4'b0001 << read_issue_group;
+      end
     end
+  end
+
+  for (genvar word = 0; word < 4; word++) begin : g_read_word
+    always_ff @(posedge clk) begin
+      if (read_sram_valid) begin
+        read_out_words[64*word +: 64] <= ({64{read_sram_select[word][0]}} & bank_read_data[64*word +: 64])
+                                       | ({64{read_sram_select[word][1]}} & bank_read_data[256 + 64*word +: 64])
+                                       | ({64{read_sram_select[word][2]}} & bank_read_data[512 + 64*word +: 64])
+                                       | ({64{read_sram_select[word][3]}} & bank_read_data[768 + 64*word +: 64]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (read_sram_valid) begin
-      read_out_words <= bank_read_data[256*read_sram_group +: 256];
-      read_out_check <= check_read_data[128*read_sram_group[1] +: 128];
+      read_out_check <= ({128{read_sram_select[4][0] | read_sram_select[4][1]}} & check_read_data[127:0])
+                      | ({128{read_sram_select[4][2] | read_sram_select[4][3]}} & check_read_data[255:128]);
     end
   end
 

@@ -95,7 +95,17 @@ module dlt_compute_port (
     // counts and flush drain
     // After a flush, new requests are held back from the core until the line in progress
     // has finished its register-file reads, because the core restarts its writes at line 0.
-    wire [6:0] pending_next = pending + {6'd0, accept} - {6'd0, line_begin};
+    // The sums are formed from flops alone and the late port inputs only select,
+    // because accept and line_begin arrive with the 625 ps outside budget.
+    wire [6:0] pending_up = pending + 7'd1;
+    wire [6:0] pending_down = pending - 7'd1;
+    wire       pending_rises = accept && !line_begin;
+    wire       pending_falls = !accept && line_begin;
+    wire [6:0] pending_next = pending_rises ? pending_up : (pending_falls ? pending_down : pending);
+    wire       room_up = pending_up < PENDING_LIMIT;
+    wire       room_down = pending_down < PENDING_LIMIT;
+    wire       room_same = pending < PENDING_LIMIT;
+    wire       pending_room = pending_rises ? room_up : (pending_falls ? room_down : room_same);
     wire       ram_busy = (line_open && line_status == STATUS_VALID) || (beat_valid && beat_read);
     wire       drain_next = flush || (drain && ram_busy);
 
@@ -106,7 +116,7 @@ module dlt_compute_port (
             aborts <= 7'd0;
             drain <= 1'b0;
         end else begin
-            ready_q <= !flush && request_room && (pending_next < PENDING_LIMIT);
+            ready_q <= !flush && request_room && pending_room;
             pending <= pending_next;
             if (flush) begin
                 aborts <= pending_next;

@@ -55,6 +55,18 @@ module dlt_map_control (
   localparam logic [11:2] ADDR_PROBE_STATUS = 10'h0C1;
   localparam logic [11:2] ADDR_PROBE_MISSING = 10'h0C2;
 
+  // Busy and the tables' read data come from across the block, so both are
+  // registered here first. A refusal therefore uses BUSY as it was one cycle
+  // earlier, which is the value that STATUS.BUSY reads back.
+  logic        busy_q;
+  logic [31:0] table_rdata_q;
+  logic        read_wait;
+
+  always_ff @(posedge clk) begin
+    busy_q <= pipeline_busy;
+    table_rdata_q <= table_rdata;
+  end
+
   logic no_row;
   logic overflow;
   logic overrun;
@@ -84,13 +96,13 @@ module dlt_map_control (
   wire value_ok = (cfg_addr == ADDR_BURST_ORDER) ? order_ok
                 : (cfg_addr == ADDR_WR_LAT) ? wr_lat_ok
                 : 1'b1;
-  wire map_open = ~store_en & ~pipeline_busy & ~probe_applying;
+  wire map_open = ~store_en & ~busy_q & ~probe_applying;
 
   // refusal rules
   wire store_rising = cfg_wdata[0] & ~store_en;
   wire ctrl_ok = ~store_rising | (slot_config_ok & ~probe_applying);
   wire probe_cmd_ok = ~((cfg_wdata[4] | cfg_wdata[8]) & (store_en | probe_applying))
-                    & ~(cfg_wdata[8] & pipeline_busy);
+                    & ~(cfg_wdata[8] & busy_q);
   wire write_ok = cfg_wstrb == 4'hF
                && (is_map ? (map_open & value_ok)
                   : cfg_addr == ADDR_CTRL ? ctrl_ok
@@ -98,8 +110,9 @@ module dlt_map_control (
                   : cfg_addr == ADDR_PROBE_CTRL ? probe_cmd_ok
                   : 1'b0);
 
-  // a read waits while the probe owns the map bus
-  wire serve = cfg_req & ~cfg_ack & (cfg_write | ~probe_applying);
+  // A read waits while the probe owns the map bus, and then one cycle more
+  // for the registered table data.
+  wire serve = cfg_req & ~cfg_ack & (cfg_write | (~probe_applying & read_wait));
   wire do_write = serve & cfg_write & write_ok;
 
   // readback
@@ -108,7 +121,7 @@ module dlt_map_control (
   always_comb begin
     case (cfg_addr)
       ADDR_CTRL: own_rdata = {30'd0, force_on, store_en};
-      ADDR_STATUS: own_rdata = {23'd0, pipeline_busy, 4'd0, data_gap, overrun, overflow, no_row};
+      ADDR_STATUS: own_rdata = {23'd0, busy_q, 4'd0, data_gap, overrun, overflow, no_row};
       ADDR_WR_LAT: own_rdata = {26'd0, wr_lat};
       ADDR_PROBE_CTRL: own_rdata = {28'd0, probe_nibble_bit, probe_mode};
       ADDR_PROBE_STATUS: own_rdata = {14'd0, probe_status};
@@ -120,12 +133,20 @@ module dlt_map_control (
   // request handshake
   always_ff @(posedge clk) begin
     if (reset) begin
+      read_wait <= 1'b0;
+    end else begin
+      read_wait <= cfg_req & ~cfg_write & ~cfg_ack & ~probe_applying & ~read_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
       cfg_error <= 1'b0;
     end else if (serve) begin
       cfg_ack <= 1'b1;
-      cfg_rdata <= cfg_write ? 32'd0 : (own_rdata | table_rdata);
+      cfg_rdata <= cfg_write ? 32'd0 : (own_rdata | table_rdata_q);
       cfg_error <= cfg_write ? ~write_ok : ~(is_map | is_own);
     end else if (~cfg_req) begin
       cfg_ack <= 1'b0;
