@@ -19,7 +19,14 @@ EQCHECK_JOB = $(TOOLS_DIR)/eqcheck/job.yaml
 EQCHECK_SCRIPT = $(TOOLS_DIR)/eqcheck/run.sh
 
 # Simulation
+# Four-state, kit cells without their specify blocks. A run exits 1 on $error.
+SIM = poppy sim
+SIM_THREADS ?= 4
+SIM_OPTIONS = -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 SIM_VERSION_CMD = poppy --version
+
+# $(call sim_run,FILE_LIST,TOP,SEED,PLUSARGS,LOG)
+sim_run = $(SIM) -f $(1) --top $(2) $(SIM_OPTIONS) --seed $(3) $(4) > $(5) 2>&1
 
 # Log messages of a constraint that matches nothing, which stop the build
 SYNTH_SDC_FAULTS = SDC-002
