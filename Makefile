@@ -28,7 +28,12 @@ RTL_FILES = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1]));
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/grid_check.tcl tools/tools.mk
-PLACE_INPUTS = $(BUILD)/floorplan/dlt.odb constraints/func.sdc flow/config.mk flow/place.tcl
+PLACE_INPUTS = $(BUILD)/floorplan/dlt.odb constraints/func.sdc flow/config.mk flow/place.tcl \
+  flow/scan_stitch.tcl
+CTS_INPUTS = $(BUILD)/place/dlt.odb $(BUILD)/floorplan/clock_gate_plan.tsv constraints/func.sdc \
+  flow/config.mk flow/cts.tcl flow/clock_procs.tcl
+ROUTE_INPUTS = $(BUILD)/cts/dlt.odb flow/config.mk flow/route_layers.tcl
+FINAL_INPUTS = $(BUILD)/route/dlt.odb flow/config.mk
 
 # Stage restart by content
 # A stage runs when the hash of its inputs' content differs from the one
@@ -47,7 +52,8 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan ci-flow ci model clean
+.PHONY: all synth floorplan place eqcheck early check-floorplan ci-flow ci model clean \
+  cts route final picture clock-report signoff scan-sim xcheck
 
 all: ci-flow
 
@@ -81,6 +87,7 @@ place: floorplan
 	  cp $(RESULTS)/3_place.odb.def $(BUILD)/place/dlt.def && \
 	  cp $(RESULTS)/3_place.odb.v $(BUILD)/place/dlt.v && \
 	  cp $(REPORTS)/place_timing.rpt $(REPORTS)/place_cells.txt $(BUILD)/place/ && \
+	  cp $(REPORTS)/scan_chains.tsv $(BUILD)/place/ && \
 	  cat $(BUILD)/place/place_cells.txt $(BUILD)/place/place_timing.rpt)
 
 eqcheck: place
@@ -95,7 +102,75 @@ early: place
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --floorplan-def $(BUILD)/floorplan/dlt.def \
-	  --placed-def $(BUILD)/place/dlt.def --config flow/config.mk --floorplan flow/floorplan.tcl
+	  --placed-def $(BUILD)/place/dlt.def --config flow/config.mk --floorplan flow/floorplan.tcl \
+	  --require-chains
+
+# Clock tree, from the saved placement
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(BUILD)/cts/dlt.def,\
+	  rm -rf $(BUILD)/cts && mkdir -p $(BUILD)/cts $(RESULTS) && \
+	  cp $(BUILD)/place/dlt.odb $(RESULTS)/3_place.odb && \
+	  cp constraints/func.sdc $(RESULTS)/3_place.sdc && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts \
+	    DLT_GATE_PLAN=$(BUILD)/floorplan/clock_gate_plan.tsv && \
+	  cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb && $(ORFS) 4_cts.odb.def && \
+	  cp $(RESULTS)/4_cts.odb $(BUILD)/cts/dlt.odb && cp $(RESULTS)/4_cts.odb.def $(BUILD)/cts/dlt.def && \
+	  cp $(RESULTS)/4_cts.sdc $(BUILD)/cts/dlt.sdc && \
+	  cp $(REPORTS)/cts_timing.rpt $(REPORTS)/cts_paths_slow.rpt $(REPORTS)/cts_paths_fast.rpt $(BUILD)/cts/ && \
+	  cat $(BUILD)/cts/cts_timing.rpt)
+
+# Global route first: it stops on any overflow, so detailed routing only
+# starts on a clean global route.
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(BUILD)/route/dlt.def,\
+	  rm -rf $(BUILD)/route $(BUILD)/grt && mkdir -p $(BUILD)/route $(BUILD)/grt && \
+	  cp $(BUILD)/cts/dlt.odb $(RESULTS)/4_cts.odb && cp $(BUILD)/cts/dlt.sdc $(RESULTS)/4_cts.sdc && \
+	  rm -f $(REPORTS)/congestion.rpt && $(ORFS) do-5_1_grt && $(ORFS) 5_1_grt.odb.def && \
+	  cp $(RESULTS)/5_1_grt.odb $(BUILD)/grt/dlt.odb && cp $(RESULTS)/5_1_grt.odb.def $(BUILD)/grt/dlt.def && \
+	  touch $(REPORTS)/congestion.rpt && cp $(REPORTS)/congestion.rpt $(BUILD)/grt/ && \
+	  overflow=$$(grep -c '^violation type' $(BUILD)/grt/congestion.rpt || true) && \
+	  echo "global route overflow: $$overflow gcells" && [ "$$overflow" = 0 ] && \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && $(ORFS) 5_route.odb.def && \
+	  cp $(RESULTS)/5_route.odb $(BUILD)/route/dlt.odb && cp $(RESULTS)/5_route.odb.def $(BUILD)/route/dlt.def && \
+	  cp $(RESULTS)/5_route.sdc $(BUILD)/route/dlt.sdc && \
+	  cp $(REPORTS)/5_route_drc.rpt $(BUILD)/route/ && \
+	  echo "router violations: $$(grep -c '^violation type' $(BUILD)/route/5_route_drc.rpt || true)")
+
+# Fill, final report, final DEF and the GDS merged with the kit's cells
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(BUILD)/final/dlt.def $(BUILD)/final/dlt.gds,\
+	  rm -rf $(BUILD)/final && mkdir -p $(BUILD)/final && \
+	  cp $(BUILD)/route/dlt.odb $(RESULTS)/5_route.odb && cp $(BUILD)/route/dlt.sdc $(RESULTS)/5_route.sdc && \
+	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && $(ORFS) do-gds && \
+	  cp $(RESULTS)/6_final.odb $(BUILD)/final/dlt.odb && cp $(RESULTS)/6_final.def $(BUILD)/final/dlt.def && \
+	  cp $(RESULTS)/6_final.v $(BUILD)/final/dlt.v && cp $(RESULTS)/6_final.gds $(BUILD)/final/dlt.gds && \
+	  cp $(RESULTS)/6_final.sdc $(BUILD)/final/dlt.sdc)
+
+# Layout picture, drawn by openroad from the final DEF
+picture: final
+	QT_QPA_PLATFORM=offscreen DLT_DEF=$(BUILD)/final/dlt.def DLT_PICTURE=$(BUILD)/final/dlt.png \
+	  openroad -exit -no_splash -gui scripts/layout_picture.tcl > $(BUILD)/final/picture.log 2>&1 || \
+	  { tail -20 $(BUILD)/final/picture.log; exit 1; }
+
+# Clock targets on the final layout: measured at each corner alone, then judged
+clock-report: final
+	mkdir -p $(BUILD)/reports
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_measure.tcl RUN_LOG_NAME_STEM=clock_$$corner \
+	    CORNERS=$$corner DLT_LAYOUT=$(BUILD)/final/dlt.odb \
+	    DLT_MEASURE=$(BUILD)/reports/clock_$$corner.json > $(BUILD)/reports/clock_$$corner.log 2>&1 || \
+	    { tail -20 $(BUILD)/reports/clock_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_report.py --slow $(BUILD)/reports/clock_slow.json --fast $(BUILD)/reports/clock_fast.json \
+	  --plan $(BUILD)/floorplan/clock_gate_plan.tsv --gate-table $(BUILD)/reports/gate_arrivals.rst
+
+# Whole sign-off from a clean checkout: layout to GDS, the sign-off command
+# and the project's own checks
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) final picture
+	signoff run signoff/dlt.toml --out build/signoff/dlt -j $(THREADS)
+	$(MAKE) clock-report check-floorplan
 
 ci-flow: synth floorplan place eqcheck check-floorplan early
 
@@ -107,6 +182,33 @@ ci:
 
 model:
 	model/murphi/run.sh
+
+# Four-state simulations
+# scan-sim shifts through every chain of a stitched netlist, by default the
+# placed one; pass SCAN_NETLIST and SCAN_CHAIN_TABLE for a later one.
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS = $(wildcard tb/models/*.v)
+SCAN_NETLIST ?= $(BUILD)/place/dlt.v
+SCAN_CHAIN_TABLE ?= $(BUILD)/place/scan_chains.tsv
+SCAN_DIR ?= $(BUILD)/scan_sim
+XCHECK_DIR ?= $(BUILD)/xcheck
+XCHECK_PLUSARGS ?=
+
+scan-sim:
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	python3 tests/scan/scan_sim_setup.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_TABLE) \
+	  --cell-models $(CELL_MODELS) --out $(SCAN_DIR) $(MACRO_MODELS)
+	$(call sim_run,$(SCAN_DIR)/files.f,dlt_scan_tb,1,+chain_lengths=$(SCAN_DIR)/chain_lengths.hex,$(SCAN_DIR)/sim.log) \
+	  || { tail -40 $(SCAN_DIR)/sim.log; exit 1; }
+	grep -E '^SCAN (PASS|FAIL)' $(SCAN_DIR)/sim.log && grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log
+
+xcheck:
+	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  tests/xcheck/dlt_reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	$(call sim_run,$(XCHECK_DIR)/files.f,dlt_reset_xcheck_tb,1,$(XCHECK_PLUSARGS),$(XCHECK_DIR)/sim.log) \
+	  || { tail -20 $(XCHECK_DIR)/sim.log; exit 1; }
+	grep -E '^XCHECK (PASS|FAIL)' $(XCHECK_DIR)/sim.log && grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log
 
 clean:
 	rm -rf $(BUILD)

@@ -49,7 +49,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [get_ports dfi_*]
 set_load 10 [get_ports cmp_*]
 set_load 5 [get_ports axi_*]
-set_load 5 [get_ports clk_cfg]
+set_load 5 [get_ports {clk_cfg scan_out*}]
 
 # DFI, south
 set dfi_inputs [get_ports {dfi_a_* dfi_b_*}]
@@ -100,12 +100,27 @@ set_false_path -hold -from [get_clocks core] -to [get_clocks cmp]
 set_max_delay 938 -ignore_clock_latency -from [get_clocks cmp] -to [get_clocks core]
 set_false_path -hold -from [get_clocks cmp] -to [get_clocks core]
 
-# Scan inputs
-# The SI pins stay timed with scan_en at 0, so the chain inputs get half a
-# core period.
+# Scan ports
+# The SI pins stay timed with scan_en at 0, and each scan_out carries the QN
+# of its chain's last flop, so both ends of a chain get half a period of its
+# clock. Chains 0 to 14 hold core and cfg flops, and chain 15 the cmp flops.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
 set outside [at_mean_arrival core]
-set_input_delay {*}$outside -max 469 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -max 469 [get_ports $core_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$outside -max 469 [get_ports $core_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
+
+set outside [at_mean_arrival cmp]
+set_input_delay {*}$outside -max 625 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside -max 625 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # In the flow scan_en is free. It changes only between shift and capture,
 # which the 100 MHz test clock paces, so its paths get half a test period.

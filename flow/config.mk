@@ -50,11 +50,24 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan chains, stitched by location after the first global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree and later
-# Port budgets follow the tree, so timing repair after it runs from a hook
-# that sources the constraints again.
+# Clock tree
+# The tree stage is flow/cts.tcl, run in place of the stock one. Port budgets
+# follow the tree, so it reads the constraints again before timing repair.
 export SKIP_CTS_REPAIR_TIMING = 1
+export DLT_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Finish
+export USE_FILL = 1

@@ -34,7 +34,13 @@ BANK_MACROS = {"fakeram_256x64", "fakeram_256x128"}
 
 FLOP_PATTERN = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SCAN_PATTERN = re.compile(r"^SDF")
+GATE_PATTERN = re.compile(r"^ICG")
 PASS_THROUGH_PATTERN = re.compile(r"^(BUF|INV|HB)")
+
+# Scan chains: balanced within a clock domain, never ending on a
+# synchronizer's first stage, and scan_en through a buffer tree
+SYNC_FIRST_STAGE = ".stage_1"
+MAX_SCAN_EN_FANOUT = 32
 
 CHECKS = ["outline", "utilization", "keepout", "pins", "macros", "scan", "layers"]
 
@@ -65,7 +71,7 @@ def read_lef(paths):
             if not words:
                 continue
             if words[0] == "MACRO":
-                master = {"name": words[1], "class": "", "size": (0.0, 0.0), "pins": []}
+                master = {"name": words[1], "class": "", "size": (0.0, 0.0), "pins": [], "outputs": set()}
                 masters[words[1]] = master
             elif words[0] == "LAYER" and master is None and len(words) > 1 and layer is None:
                 layer = words[1]
@@ -84,6 +90,8 @@ def read_lef(paths):
                 pin_use = None
             elif words[0] == "USE" and pin is not None:
                 pin_use = words[1]
+            elif words[0] == "DIRECTION" and pin is not None and words[1] == "OUTPUT":
+                master["outputs"].add(pin)
             elif words[0] == "RECT" and pin is not None and pin_use not in ("POWER", "GROUND"):
                 if pin not in ("VDD", "VSS"):
                     master["pins"].append(tuple(float(value) for value in words[1:5]))
@@ -419,82 +427,179 @@ def check_macros(layout, masters, settings, results):
     results.report("macros", not faults, "; ".join(faults[:5]) if faults else "%d macros, pins toward their channels" % len(macros))
 
 
-def check_scan(layout, results, require_chains):
+class Netlist:
+    """Drivers and loads of the placed design's nets."""
+
+    def __init__(self, layout, masters):
+        self.kind = {c["name"]: c["master"] for c in layout.components}
+        self.driver = {}
+        self.loads = {}
+        self.pin_net = {}
+        self.ports = {}
+        for net, terms in layout.nets.items():
+            for inst, pin in terms:
+                if inst == "PIN":
+                    self.ports[pin] = net
+                    continue
+                self.pin_net[(inst, pin)] = net
+                if pin in masters.get(self.kind.get(inst), {}).get("outputs", ()):
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads.setdefault(net, []).append((inst, pin))
+        self.port_of_net = {net: port for port, net in self.ports.items()}
+        self.roots = {}
+
+    def passes(self, inst):
+        return bool(PASS_THROUGH_PATTERN.match(self.kind.get(inst, "")))
+
+    def reached(self, net, pin_name, port_prefix):
+        """Pins named pin_name and ports named port_prefix* that a net reaches
+        through buffers and inverters."""
+        found = []
+        queue = [net]
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            if self.port_of_net.get(net, "").startswith(port_prefix):
+                found.append(("PIN", self.port_of_net[net]))
+            for inst, pin in self.loads.get(net, []):
+                if pin == pin_name:
+                    found.append((inst, pin))
+                elif self.passes(inst) and pin == "A":
+                    queue.append(self.pin_net.get((inst, "Y")))
+        return found
+
+    def source(self, net):
+        """The cell whose output reaches a net through buffers and inverters."""
+        for _ in range(64):
+            inst, _pin = self.driver.get(net, (None, None))
+            if inst is None or not self.passes(inst):
+                return inst
+            net = self.pin_net.get((inst, "A"))
+        return None
+
+    def clock_root(self, inst):
+        """The clock port of a flop, through buffers, inverters and clock gates."""
+        net = self.pin_net.get((inst, "CLK"))
+        path = []
+        root = None
+        for _ in range(64):
+            if net is None:
+                break
+            if net in self.roots:
+                root = self.roots[net]
+                break
+            path.append(net)
+            if net in self.port_of_net:
+                root = self.port_of_net[net]
+                break
+            driver, _pin = self.driver.get(net, (None, None))
+            if driver is None:
+                break
+            if GATE_PATTERN.match(self.kind[driver]):
+                net = self.pin_net.get((driver, "CLK"))
+            elif self.passes(driver):
+                net = self.pin_net.get((driver, "A"))
+            else:
+                break
+        for net in path:
+            self.roots[net] = root
+        return root
+
+
+def check_scan(layout, masters, results, require_chains):
     flops = {c["name"]: c["master"] for c in layout.components if FLOP_PATTERN.match(c["master"])}
     plain = [name for name, master in flops.items() if not SCAN_PATTERN.match(master)]
     if not flops or plain:
         text = "no flops" if not flops else "%d flops without scan, such as %s (%s)" % (len(plain), plain[0], flops[plain[0]])
         results.report("scan", False, text)
         return
-    masters = {c["name"]: c["master"] for c in layout.components}
-    driver_of = {}
-    loads = {}
-    for net, terms in layout.nets.items():
-        for inst, pin in terms:
-            if inst == "PIN":
-                continue
-            loads.setdefault(net, [])
-            if pin in ("QN", "Q", "Y"):
-                driver_of[(inst, pin)] = net
-            else:
-                loads[net].append((inst, pin))
-    si_net = {}
-    for net, terms in layout.nets.items():
-        for inst, pin in terms:
-            if pin == "SI":
-                si_net[inst] = net
-    ports = {pin: net for net, terms in layout.nets.items() for inst, pin in terms if inst == "PIN"}
-    stitched = any(ports.get("scan_in[%d]" % index) in si_net.values() for index in range(64))
-    net_driver = {net: inst for (inst, pin), net in driver_of.items()}
-    input_net = {}
-    for net, terms in layout.nets.items():
-        for inst, pin in terms:
-            if pin == "A" and PASS_THROUGH_PATTERN.match(masters.get(inst, "")):
-                input_net[inst] = net
-
-    def source(net):
-        for _ in range(64):
-            inst = net_driver.get(net)
-            if inst is None or inst not in input_net:
-                return inst
-            net = input_net[inst]
-        return None
-
-    if not stitched:
-        looped = sum(1 for name in flops if source(si_net.get(name)) == name)
+    netlist = Netlist(layout, masters)
+    looped = sum(1 for name in flops if netlist.source(netlist.pin_net.get((name, "SI"))) == name)
+    if looped == len(flops) or not any(port.startswith("scan_in[") for port in netlist.ports):
         ok = not require_chains and looped == len(flops)
         results.report("scan", ok, "%d scan flops, chains not stitched yet (%d with SI on their own output)" % (len(flops), looped))
         return
+
+    # Chains, from each scan_in to its scan_out
+    faults = []
     seen = set()
     chains = []
-    faults = []
     index = 0
-    while "scan_in[%d]" % index in ports:
-        net = ports["scan_in[%d]" % index]
-        length = 0
+    while "scan_in[%d]" % index in netlist.ports:
+        net = netlist.ports["scan_in[%d]" % index]
+        members = []
         while True:
-            following = [(inst, pin) for inst, pin in loads.get(net, []) if pin == "SI" or PASS_THROUGH_PATTERN.match(masters.get(inst, ""))]
-            if ports.get("scan_out[%d]" % index) == net:
+            found = netlist.reached(net, "SI", "scan_out[")
+            if len(found) != 1:
+                faults.append("chain %d reaches %d scan inputs or ports after %d flops" % (index, len(found), len(members)))
                 break
-            if len(following) != 1:
-                faults.append("chain %d breaks after %d flops" % (index, length))
+            inst, pin = found[0]
+            if inst == "PIN":
+                if pin != "scan_out[%d]" % index:
+                    faults.append("chain %d ends on %s" % (index, pin))
                 break
-            inst, pin = following[0]
-            if pin == "SI":
-                if inst in seen:
-                    faults.append("%s is in two chains" % inst)
-                    break
-                seen.add(inst)
-                length += 1
-                net = driver_of.get((inst, "QN"))
-            else:
-                net = driver_of.get((inst, "Y"))
-        chains.append(length)
+            if inst in seen:
+                faults.append("%s is in two chains" % inst)
+                break
+            seen.add(inst)
+            members.append(inst)
+            net = netlist.pin_net.get((inst, "QN"))
+        chains.append(members)
         index += 1
     missing = len(flops) - len(seen)
     if missing:
         faults.append("%d scan flops in no chain" % missing)
-    text = "; ".join(faults) if faults else "%d chains of %d to %d flops" % (len(chains), min(chains), max(chains))
+
+    # Clock domains, balance and chain ends
+    lengths = {}
+    for index, members in enumerate(chains):
+        roots = {netlist.clock_root(inst) for inst in members}
+        if len(roots) != 1:
+            faults.append("chain %d has flops on %s" % (index, ", ".join(sorted(str(root) for root in roots))))
+            continue
+        lengths.setdefault(roots.pop(), []).append(len(members))
+        if members and SYNC_FIRST_STAGE in members[-1]:
+            faults.append("chain %d ends on the synchronizer stage %s" % (index, members[-1]))
+    for root, counts in sorted(lengths.items()):
+        if max(counts) - min(counts) > 1:
+            faults.append("chains on %s hold %d to %d flops" % (root, min(counts), max(counts)))
+
+    # scan_en tree
+    enable = netlist.ports.get("scan_en")
+    enable_pins = set()
+    buffers = 0
+    widest = 0
+    queue = [enable]
+    done = set()
+    while queue:
+        net = queue.pop()
+        if net is None or net in done:
+            continue
+        done.add(net)
+        loads = netlist.loads.get(net, [])
+        widest = max(widest, len(loads))
+        for inst, pin in loads:
+            if pin == "SE":
+                enable_pins.add(inst)
+            elif netlist.passes(inst) and pin == "A":
+                buffers += 1
+                queue.append(netlist.pin_net.get((inst, "Y")))
+    gates = [c["name"] for c in layout.components if GATE_PATTERN.match(c["master"])]
+    unreached = [name for name in list(flops) + gates if name not in enable_pins]
+    if unreached:
+        faults.append("%d scan flops and clock gates not on scan_en, such as %s" % (len(unreached), unreached[0]))
+    if widest > MAX_SCAN_EN_FANOUT:
+        faults.append("a scan_en net drives %d pins (at most %d)" % (widest, MAX_SCAN_EN_FANOUT))
+
+    domains = ", ".join("%d on %s of %s flops" % (len(counts), root, "%d to %d" % (min(counts), max(counts))
+                                                  if min(counts) != max(counts) else min(counts))
+                        for root, counts in sorted(lengths.items()))
+    text = "; ".join(faults[:5]) if faults else "%d chains, %s; scan_en through %d buffers, at most %d pins a net" % (
+        len(chains), domains, buffers, widest)
     results.report("scan", not faults, text)
 
 
@@ -552,7 +657,7 @@ def main():
     if "macros" in chosen:
         check_macros(placed, masters, settings, results)
     if "scan" in chosen:
-        check_scan(placed, results, args.require_chains)
+        check_scan(placed, masters, results, args.require_chains)
     if "layers" in chosen:
         check_layers(placed, settings, results)
     if results.failed:

@@ -48,6 +48,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.469]
+load_ff = 5
+
+[[timing.port]]
 name = "clk_*"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
