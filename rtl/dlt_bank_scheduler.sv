@@ -213,20 +213,20 @@ module dlt_bank_scheduler #(
   logic [127:0] check_line_a;
   logic [127:0] check_line_b;
 
-  always_ff @(posedge clk) begin
-    if (xb_valid_a && xb_staged_a) begin
-      check_gather_a[32*xb_pair_a +: 32] <= xb_check_a;
-    end
-    if (xb_valid_b && xb_staged_b) begin
-      check_gather_b[32*xb_pair_b +: 32] <= xb_check_b;
-    end
-  end
+  for (genvar g = 0; g < 4; g++) begin : g_check_gather
+    localparam logic [1:0] PAIR = g;
 
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      check_line_a[32*g +: 32] = (xb_pair_a == 2'(g)) ? xb_check_a : check_gather_a[32*g +: 32];
-      check_line_b[32*g +: 32] = (xb_pair_b == 2'(g)) ? xb_check_b : check_gather_b[32*g +: 32];
+    always_ff @(posedge clk) begin
+      if (xb_valid_a && xb_staged_a && xb_pair_a == PAIR) begin
+        check_gather_a[32*g +: 32] <= xb_check_a;
+      end
+      if (xb_valid_b && xb_staged_b && xb_pair_b == PAIR) begin
+        check_gather_b[32*g +: 32] <= xb_check_b;
+      end
     end
+
+    assign check_line_a[32*g +: 32] = (xb_pair_a == PAIR) ? xb_check_a : check_gather_a[32*g +: 32];
+    assign check_line_b[32*g +: 32] = (xb_pair_b == PAIR) ? xb_check_b : check_gather_b[32*g +: 32];
   end
 
   // read claim

@@ -53,6 +53,7 @@ module dlt_compute_port (
     reg         beat_read;
     reg  [1:0]  beat_status;
     reg  [5:0]  beat_address;
+    reg         beat_zero_shown;
 
     // request side
     // The ready flop learns of a flush or reset one cycle late, so both also mask it at the
@@ -72,7 +73,10 @@ module dlt_compute_port (
     wire       begin_abort = !line_open && (abort_budget != 7'd0);
     wire       begin_fifo = !line_open && (abort_budget == 7'd0) && !flush && line_ready && (pending != 7'd0);
 
-    wire [1:0] issue_status = line_open ? line_status : (begin_abort ? STATUS_ABORTED : next_status);
+    wire       line_aborted = line_open && flush && !beat_zero_shown;
+    wire [1:0] issue_status = line_aborted ? STATUS_ABORTED
+                            : line_open ? line_status
+                            : (begin_abort ? STATUS_ABORTED : next_status);
     wire [4:0] issue_line = line_open ? line_index : next_line;
     wire       issue_any = line_open || begin_abort || begin_fifo;
     wire       issue_read = issue_any && (issue_status == STATUS_VALID);
@@ -146,10 +150,26 @@ module dlt_compute_port (
         end
     end
 
+    // A flush aborts the line in progress unless its beat 0 has already reached
+    // the port, where a shown beat must stay as it is until taken.
+    wire abort_beat_zero = flush && beat_valid && !beat_last;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            beat_zero_shown <= 1'b0;
+        end else if (line_begin) begin
+            beat_zero_shown <= 1'b0;
+        end else if (output_free && beat_valid && !beat_last) begin
+            beat_zero_shown <= 1'b1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (line_begin) begin
             line_status <= issue_status;
             line_index <= next_line;
+        end else if (line_aborted) begin
+            line_status <= STATUS_ABORTED;
         end
     end
 
@@ -176,6 +196,8 @@ module dlt_compute_port (
             beat_read <= issue_read;
             beat_status <= issue_status;
             beat_address <= {issue_line, line_open};
+        end else if (abort_beat_zero) begin
+            beat_status <= STATUS_ABORTED;
         end
     end
 
@@ -188,7 +210,7 @@ module dlt_compute_port (
         end else if (output_free) begin
             cmp_rsp_valid <= beat_valid;
             if (beat_valid) begin
-                cmp_rsp_status <= beat_status;
+                cmp_rsp_status <= abort_beat_zero ? STATUS_ABORTED : beat_status;
                 cmp_rsp_last <= beat_last;
             end
         end
@@ -196,7 +218,7 @@ module dlt_compute_port (
 
     always_ff @(posedge clk) begin
         if (output_free && beat_valid) begin
-            cmp_rsp_data <= (beat_status == STATUS_VALID) ? ram_read_data : 320'd0;
+            cmp_rsp_data <= (beat_status == STATUS_VALID && !abort_beat_zero) ? ram_read_data : 320'd0;
         end
     end
 

@@ -71,3 +71,25 @@ input_ns = [0.0, 3.333]
 output_ns = [0.0, 3.333]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read.u_request_fifo.u_read_pointer.gray", "u_read.u_request_fifo.u_write_pointer.gray", "u_read.u_response_fifo.u_release_pointer.gray", "u_read.u_response_fifo.u_write_pointer.gray"]
+reason = "Gray pointers of the request and response FIFOs, one bit changes per step, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_control.core_flush_q", "u_clock_control.u_cmp_reset_sync.stage_2"]
+reason = "the core flush and the synchronized cmp reset, each taken into the other domain by a two-flop synchronizer for the FIFO flush hand-off"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read.u_request_fifo.entry"]
+to = ["u_read.u_engine.fetch_address"]
+reason = "request FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read.u_response_fifo.status_column"]
+to = ["u_read.u_compute_port.beat_read", "u_read.u_compute_port.beat_status", "u_read.u_compute_port.line_status", "u_rsp_ram_*.u_ram.ren_in"]
+reason = "status column of the response FIFO, read only for lines behind the synchronized write pointer"
