@@ -62,7 +62,14 @@
   ],
   "bench": {
     "top": "dlt_tb",
-    "files": [],
+    "files": [
+      "tb/dlt_tb_pkg.sv",
+      "tb/dlt_if.sv",
+      "tb/dlt_cfg_clock_if.sv",
+      "tb/dlt_tb_agents.sv",
+      "tb/dlt_tb_env.sv",
+      "tb/dlt_tb.sv"
+    ],
     "inc": [
       "tb"
     ],
@@ -70,7 +77,20 @@
       "tests/cases/host_maps.hex"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=basic +seed=1",
+      "+test=probe +map=1 +seed=2",
+      "+test=probe +map=2 +seed=3",
+      "+test=probe +map=3 +seed=4",
+      "+test=races +seed=5",
+      "+test=overflow +seed=6",
+      "+test=inflight +seed=7",
+      "+test=resets +seed=8",
+      "+test=resets +seed=9",
+      "+test=aborts +seed=10",
+      "+test=aborts +seed=11",
+      "+test=workload +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dlt_model.py",
