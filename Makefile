@@ -31,7 +31,7 @@ FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk flow/floorplan
 PLACE_INPUTS = $(BUILD)/floorplan/dlt.odb constraints/func.sdc flow/config.mk flow/place.tcl \
   flow/scan_stitch.tcl
 CTS_INPUTS = $(BUILD)/place/dlt.odb $(BUILD)/floorplan/clock_gate_plan.tsv constraints/func.sdc \
-  flow/config.mk flow/cts.tcl flow/clock_procs.tcl
+  constraints/shift.sdc flow/config.mk flow/cts.tcl flow/clock_procs.tcl flow/shift_hold.tcl
 ROUTE_INPUTS = $(BUILD)/cts/dlt.odb flow/config.mk flow/route_layers.tcl
 FINAL_INPUTS = $(BUILD)/route/dlt.odb flow/config.mk
 
@@ -113,21 +113,26 @@ cts: place
 	  cp constraints/func.sdc $(RESULTS)/3_place.sdc && \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts \
 	    DLT_GATE_PLAN=$(BUILD)/floorplan/clock_gate_plan.tsv && \
+	  cp constraints/shift.sdc $(RESULTS)/shift.sdc && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold_slow CORNERS=slow && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold_fast CORNERS=fast && \
 	  cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb && $(ORFS) 4_cts.odb.def && \
 	  cp $(RESULTS)/4_cts.odb $(BUILD)/cts/dlt.odb && cp $(RESULTS)/4_cts.odb.def $(BUILD)/cts/dlt.def && \
 	  cp $(RESULTS)/4_cts.sdc $(BUILD)/cts/dlt.sdc && \
-	  cp $(REPORTS)/cts_timing.rpt $(REPORTS)/cts_paths_slow.rpt $(REPORTS)/cts_paths_fast.rpt $(BUILD)/cts/ && \
-	  cat $(BUILD)/cts/cts_timing.rpt)
+	  cp $(REPORTS)/cts_timing.rpt $(REPORTS)/cts_shift_slow.rpt $(REPORTS)/cts_shift_fast.rpt \
+	    $(REPORTS)/cts_paths_slow.rpt $(REPORTS)/cts_paths_fast.rpt $(REPORTS)/cts_macros.rpt $(BUILD)/cts/ && \
+	  cat $(BUILD)/cts/cts_timing.rpt $(BUILD)/cts/cts_shift_slow.rpt $(BUILD)/cts/cts_shift_fast.rpt)
 
-# Global route first: it stops on any overflow, so detailed routing only
-# starts on a clean global route.
+# Global route first. The congestion report after its last repair lists
+# every gcell still over, and detailed routing starts only when it is empty.
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(BUILD)/route/dlt.def,\
 	  rm -rf $(BUILD)/route $(BUILD)/grt && mkdir -p $(BUILD)/route $(BUILD)/grt && \
 	  cp $(BUILD)/cts/dlt.odb $(RESULTS)/4_cts.odb && cp $(BUILD)/cts/dlt.sdc $(RESULTS)/4_cts.sdc && \
-	  rm -f $(REPORTS)/congestion.rpt && $(ORFS) do-5_1_grt && $(ORFS) 5_1_grt.odb.def && \
+	  rm -f $(REPORTS)/congestion*.rpt && $(ORFS) do-5_1_grt && $(ORFS) 5_1_grt.odb.def && \
 	  cp $(RESULTS)/5_1_grt.odb $(BUILD)/grt/dlt.odb && cp $(RESULTS)/5_1_grt.odb.def $(BUILD)/grt/dlt.def && \
-	  touch $(REPORTS)/congestion.rpt && cp $(REPORTS)/congestion.rpt $(BUILD)/grt/ && \
+	  touch $(REPORTS)/congestion_post_recover_power.rpt && \
+	  cp $(REPORTS)/congestion_post_recover_power.rpt $(BUILD)/grt/congestion.rpt && \
 	  overflow=$$(grep -c '^violation type' $(BUILD)/grt/congestion.rpt || true) && \
 	  echo "global route overflow: $$overflow gcells" && [ "$$overflow" = 0 ] && \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && $(ORFS) 5_route.odb.def && \
@@ -169,16 +174,19 @@ clock-report: final
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final picture
-	signoff run signoff/dlt.toml --out build/signoff/dlt -j $(THREADS)
-	$(MAKE) clock-report check-floorplan
+	status=0; \
+	signoff run signoff/dlt.toml --out build/signoff/dlt -j $(THREADS) || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
 
 ci-flow: synth floorplan place eqcheck check-floorplan early
 
 ci:
-	signoff run signoff/dlt.toml --only lock,design,bench -j $(THREADS)
-	python3 -m pytest -q model
-	python3 -m pytest -q scripts
+	signoff run signoff/dlt.toml --only lock,design,bench,mutants --out build/signoff/ci -j $(THREADS)
+	python3 -m pytest -q model scripts tests/xcheck
 	$(MAKE) ci-flow
+	DLT_BUILD=$(BUILD) python3 -m pytest -q tests/scan
 
 model:
 	model/murphi/run.sh

@@ -35,7 +35,9 @@ Clocks
      - 1.876 ns
      - Output. The block's cfg clock, which is ``clk_core`` divided by two
        with a gate. It is high in the first half of every second core cycle
-       (469 ps high), so only its rising edges carry timing.
+       (469 ps high), so only its rising edges carry timing. While the core
+       logic is held in reset the gate stays open and ``clk_cfg`` runs at
+       the core rate.
 
 In shift mode the 100 MHz ``test`` clock drives both ``clk_core`` and
 ``clk_cmp``, ``scan_en`` is 1, and every clock gate inside the block is
@@ -90,21 +92,51 @@ block, on assertion and on release, and each can be used alone.
    * - ``rst_core_n``
      - 16 core cycles
      - The core and cfg logic, that is the staging state, the valid bits,
-       the map tables, control and status. Stores come back disabled. Requests in flight on the
-       compute port are answered with status aborted.
+       the map tables, control and status. Stores come back disabled.
+       Requests in flight on the compute port are answered with status
+       aborted.
    * - ``rst_cmp_n``
      - 8 cmp cycles
      - The cmp side of the read port. Outstanding requests are dropped, so
        the cluster should be reset with it. Writes are not affected.
 
 The clocks must run while a reset is low, because the block is reset through
-its clock edges. The AXI manager is expected to be reset together with
-``rst_core_n``, since a transaction in flight at a core reset is abandoned.
+its clock edges. The AXI manager must be reset by ``rst_core_n`` together
+with the block. A transaction in flight at a core reset is abandoned, and
+``clk_cfg`` runs at the core rate during the reset, at which the manager's
+paths are not timed.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Use
+   * - ``scan_en``
+     - 0 in functional mode and 1 in shift mode, where it also opens every
+       clock gate. It changes only between shift and capture, and its paths
+       have half a test period (5 ns).
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - Chains 0 to 14, 1,022 or 1,023 flops each on ``clk_core`` (cfg
+       flops included), in run P3.
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - Chain 15, the 544 flops on ``clk_cmp``.
+
+In shift mode the tester drives the 100 MHz ``test`` clock on both
+``clk_core`` and ``clk_cmp``, with a third of the period outside for every
+port. The scan ports are also constrained in functional mode, where the core
+chains have half a core period outside and chain 15 half a cmp period.
+The order of each chain is in the chain table that placement writes.
 
 Hand-off views
 ==============
 
-The Makefile builds every view from the routed database.
+GDS, DEF, netlist and final SDC come from the routed database through
+``make final``, the scan chain table from placement and the gate report from
+``make clock-report``. LEF, Liberty and SPEF are not built by the flow yet.
 
 .. list-table::
    :header-rows: 1
@@ -114,35 +146,42 @@ The Makefile builds every view from the routed database.
      - Contents
    * - GDS
      - The routed block with the macro layouts merged.
+   * - DEF
+     - The final placed and routed block.
+   * - Netlist
+     - Gate-level Verilog of the routed block, macros as instances.
+   * - SDC
+     - Constraints for the functional mode (``func``) and the shift mode
+       (``shift``).
+   * - Scan chain table
+     - The flops of each of the 16 chains in shift order.
+   * - Gate report
+     - Planned against measured arrival at each regional clock gate
+       (``make clock-report``).
    * - LEF
      - Abstract with pins and obstructions on M1 to M7, with the keep-out
        left open.
    * - Liberty
      - Timing views at SS and FF, each written in a session with only that
        corner loaded, from constraints without a driving cell on the ports.
-   * - Netlist
-     - Gate-level Verilog of the routed block, macros as instances.
    * - SPEF
      - Parasitics at the slow and fast extraction corners.
-   * - SDC
-     - Constraints for the functional mode (``func``) and the shift mode
-       (``shift``).
-   * - Gate report
-     - Planned against measured arrival at each regional clock gate.
 
 Floorplan and keep-out
 ======================
 
-The block is a landscape rectangle of about 247 x 190 um. The outline, pin
-positions and gate sites are frozen at RTL freeze. The block keeps a 30 x 30
-um area free of cells and wires on M1 to M7, with its west edge at 58% of the
-core width and its south edge at 16% of the core height, for the chip's
-thermal sensor and process monitor. DFI pins are on the south edge (M5),
-compute pins and ``clk_cmp`` and ``rst_cmp_n`` on the north edge (M5), AXI,
-``clk_core``, ``rst_core_n`` and ``clk_cfg`` on the west edge, and scan on
-the east edge (M4 or M6 on both). The supply pins are the block's M7
-straps. The block uses M1 to M7 only, so the chip reaches the sensor in the
-keep-out, and crosses the block, on M8 and M9.
+The die is 263.412 x 203.58 um, with a core of 259.092 x 199.26 um (1.300:1)
+and 2.16 um on every side. The outline, pin positions and gate sites are to
+be frozen at RTL freeze, which has not been declared yet. The block keeps a
+30 x 30 um area free of cells and wires on M1 to M7 for the chip's thermal
+sensor and process monitor. Its south-west corner is 152.43 um from the die's
+west edge and 34.04 um from its south edge (58% of the core width and 16% of
+the core height). The DFI pins are on the south edge and the compute pins,
+``clk_cmp`` and ``rst_cmp_n`` on the north edge, all on M5. AXI,
+``clk_cfg``, ``clk_core`` and ``rst_core_n`` are on the west edge and scan on
+the east edge, all on M4. The block specification gives their positions. The supply pins are the block's M7 straps. The block uses
+M1 to M7 only, so the chip reaches the sensor in the keep-out, and crosses
+the block, on M8 and M9.
 
 IR drop and power
 =================
@@ -150,19 +189,21 @@ IR drop and power
 The IR-drop limit is 2% per rail for block and chip together, and the two
 drops add. The block's design target is 1% per rail, which leaves the other
 1% to the chip's grid from its bumps to the block's M7 straps. The macros
-account for 88 mW. The measured static drop and the block's total power at
-the workload's activity are to be measured.
+account for 88 mW. The static drop and the block's total power at the
+workload's activity are to be measured.
 
 Open items
 ==========
 
-* The outline, pin positions, gate sites and their planned arrivals are
-  frozen at RTL freeze. Until then they follow the first estimates.
+* The outline, pin positions, gate sites and their planned arrivals are to
+  be frozen at RTL freeze, which has not been declared.
+* The block is larger than planned: 58,686 cells after synthesis and 66,711
+  placed (run P3) against 43,000 and about 50,000.
 * Insertion delay, skew, port-register spread, the ``clk_cfg`` match and
   the gate arrivals are to be measured on the routed block.
-* Static IR drop, total power and the cell count are to be measured.
-* ``WQ_DEPTH`` is planned at 2 and is confirmed on the first trial
-  placement.
+* Static IR drop and total power are to be measured, and the cell count
+  after routing.
+* LEF, Liberty and SPEF views are not built yet.
 * All timing that involves the SRAM and register-file macros rests on their
   typical-only models and is an estimate.
 * The block is not signed off yet.

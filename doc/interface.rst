@@ -18,7 +18,8 @@ A core cycle is one period of ``clk_core``. Edge n counts rising core edges
 after a given core cycle, so what is on the pins in cycle 0 is captured at
 edge 1. A DFI cycle has two command phases, p0 and then p1. The absolute
 phase number of (cycle c, phase i) is 2c + i. A cfg edge is a rising edge of
-``clk_cfg``, which falls on every second core edge. Vectors are numbered from
+``clk_cfg``, which falls on every second core edge outside a core reset.
+Vectors are numbered from
 bit 0, and PA bit 6 is bit 0 of each 32-bit line address.
 
 Clocks, resets and parameter
@@ -42,7 +43,8 @@ Clocks, resets and parameter
      - out
      - The cfg clock, which is ``clk_core`` divided by two and taken from a
        gated copy of it. It is high in the first half of every second core
-       cycle (469 ps high, 1.876 ns period). AXI is driven and sampled on its
+       cycle (469 ps high, 1.876 ns period). While the core logic is held in
+       reset it runs at the core rate. AXI is driven and sampled on its
        rising edges.
    * - ``clk_cmp``
      - in
@@ -53,8 +55,9 @@ Clocks, resets and parameter
      - cmp reset, active low, asynchronous to the clocks.
 
 The top has one parameter, ``WQ_DEPTH`` (write-queue entries per bank, 1 to
-3, default 2). It changes nothing at the ports except how much read traffic
-fits beside the writes before a line is dropped.
+3). The block is built and verified with ``WQ_DEPTH`` = 1, and a testbench
+must not override it. The depth changes nothing at the ports except how much
+read traffic fits beside the writes before a line is dropped.
 
 Ports
 =====
@@ -269,12 +272,19 @@ c = 0 to 32 of U[i][c] AND x[c]. The address is in the capture window when
 slot is slot[k] = pa[``SLOT_SEL_k``] for k = 0 to 8. The half is slot[0] and
 the bank address is slot[8:1].
 
-Stores can only be enabled when the window fixes every PA bit that is not a
-slot bit (see CTRL). At most 512 lines are then in the window, one per slot,
-so two staged writes to one slot are writes to the same line. With a
+Stores can only be enabled when the nine ``SLOT_SEL`` values are distinct
+and ``WINDOW_MASK`` has a 1 at every PA bit that is not a slot bit (see
+CTRL). The window then holds the 512 lines that the slot bits select, or
+fewer if the mask also fixes slot bits, so two addresses in the window never
+share a slot. This is needed because the buffer keeps no tags. A slot holds
+one line, and nothing records which address it came from, so a read could
+not tell two lines of one slot apart.
+
+Two staged writes to one slot are therefore writes to the same line. With a
 one-to-one map, as a host's is, they also come through the same subchannel.
-The rules below hold for any U, so a testbench can aim both subchannels at
-one slot.
+The rules below hold for any U, so a testbench reaches the same-slot race on
+both subchannels with a degenerate map whose subchannel column (column 30 of
+U) is zero, and on one subchannel by writing the same line again.
 
 Write data
 ----------
@@ -364,11 +374,9 @@ cancels every write in flight. While ``STORE_EN`` is 0 no line is valid.
 Each subchannel can hold eight staged writes in flight, from decode until
 the cycle after the write's last SRAM write. A staged write that finds all
 eight in use is not staged. Every valid bit is cleared, every write in flight
-is cancelled and ``STATUS.OVERRUN`` is set. A write stays in flight for about
-``WR_LAT``/2 + 7 core cycles when no read delays it, so at one write every
-four core cycles on a subchannel, eight are enough for a ``WR_LAT`` of up to
-about 48. A larger ``WR_LAT`` with back-to-back writes, or writes held up by
-read claims, can reach an overrun.
+is cancelled and ``STATUS.OVERRUN`` is set. At one write every four core
+cycles on a subchannel there is no overrun while ``WR_LAT`` is 48 or less,
+with any read traffic. A larger ``WR_LAT`` at that rate can overrun.
 
 Compute read port
 =================
@@ -447,19 +455,16 @@ first shows on ``cmp_rsp_valid``. A scoreboard that keeps each slot's history
 was valid with D at some instant of that window, and accepts not valid if
 the slot was not valid, or was cleared, at some instant of it.
 
-For a line written without conflict:
-
-* A read accepted at least 10 core cycles after the last data beat of a
+* A read accepted at least 20 core cycles after the last data beat of a
   staged write was on the pins returns that line as valid, as long as no
   later command or clear touched the slot and nothing was dropped.
 * A read accepted after the cycle in which a WR to its slot was on the pins,
   and whose beat 0 shows before the last data beat of that write was on the
   pins, returns not valid.
 
-Without conflict means that no read claim held one of the line's banks while
-one of its writes waited there. At ``WQ_DEPTH`` of 2 or 3, reads of the same
-half can hold the check bank for many cycles in a row and delay the check
-entry, and with it the valid bit, beyond the first bound.
+The first bound holds under any read traffic, because read claims are
+refused while a queue's oldest write has waited 8 core cycles. The block
+specification gives the worst waits.
 
 Throughput
 ----------
@@ -482,7 +487,9 @@ W in either order) and one read at a time. ``bresp`` and ``rresp`` are OKAY
 * An unmapped address reads 0 with SLVERR and is written with SLVERR.
 * A write to a read-only register (PROBE_STATUS, PROBE_MISSING) gets SLVERR.
 * A map register can be written only while ``STORE_EN`` = 0, ``BUSY`` = 0
-  and ``APPLYING`` = 0. Otherwise the write gets SLVERR.
+  and ``APPLYING`` = 0. Otherwise the write gets SLVERR. Here and for APPLY,
+  ``BUSY`` is the registered value that ``STATUS.BUSY`` reads, which is the
+  pipeline's state one core cycle earlier.
 * A value outside a field's legal range gets SLVERR (``WR_LAT`` outside 6 to
   63, a ``BURST_ORDER`` that is not a permutation of 0 to 3).
 * Setting ``STORE_EN`` from 0 to 1 gets SLVERR unless the nine ``SLOT_SEL``
@@ -518,7 +525,8 @@ Register map
      - 0
      - [0] ``NO_ROW``, [1] ``OVERFLOW``, [2] ``OVERRUN``, [3] ``DATA_GAP``,
        sticky, cleared by writing 1. [8] ``BUSY``, read-only, is 1 while a
-       write is decoded, in flight or queued anywhere.
+       write is decoded, in flight or queued anywhere, registered one core
+       cycle late.
    * - 0x008
      - WR_LAT
      - map
@@ -765,19 +773,23 @@ asserts, the second or third core edge after ``rst_core_n`` falls.
    * - Interface
      - Behaviour
    * - AXI
-     - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0 after F
-       until the block is out of reset. A transfer accepted up to F may lose
-       its response. The core and cfg logic enter reset at edge F + 5, and a
-       response still pending then is abandoned, since the manager is reset
-       with the block.
+     - ``axi_awready``, ``axi_wready`` and ``axi_arready`` fall at the first
+       cfg edge after F and stay 0 until the block is out of reset. A
+       transfer accepted up to that edge may lose its response. The core and
+       cfg logic enter reset at edge F + 6, and a response still pending then
+       is abandoned, since the manager is reset with the block.
    * - ``cmp_req``
      - ``cmp_req_ready`` is 0 after the fourth cmp edge after F at the
        latest. Every request accepted before that is answered.
    * - ``cmp_rsp``
-     - A beat that is already showing stays until it is transferred, so a
-       line whose beat 0 is showing or transferred completes with its own
-       status and data. Every other request that was accepted and not
-       answered gets two beats with status 3 (aborted), data zero and
+     - The cmp side sees the reset at most 10 ns after ``rst_core_n``
+       falls. A line whose beat 0 is showing on ``cmp_rsp`` (valid at 1) or
+       has been transferred at that moment completes with its own status
+       and data. A line whose beat 0 first shows more than 10 ns after the
+       fall is always aborted.
+       Every other request that was accepted and not answered, including
+       those in the FIFOs and those accepted while the reset was on its way,
+       gets two beats with status 3 (aborted), data zero and
        ``cmp_rsp_last`` on the second, in request order, before any
        response to a request accepted after the reset.
    * - DFI

@@ -21,10 +21,11 @@ learn that map from lines that carry their own address. After that, each
 write is unswizzled back to its physical address and transposed into word
 order on the way into the buffer.
 
-The block is implemented flat in ASAP7 at 1.066 GHz, with about 50,000 placed
-cells and 23 SRAM macros. Everything that is seen at its ports and registers
-is given in the interface specification. This document explains how the
-design carries it out, and derives the sizes, margins and floorplan.
+The block is implemented flat in ASAP7 at 1.066 GHz, with 23 SRAM macros and
+66,711 placed cells in run P3 (the plan had about 50,000). Everything that
+is seen at its ports and registers is given in the interface specification.
+This document explains how the design carries it out, and derives the sizes,
+margins and floorplan.
 
 Units
 -----
@@ -147,6 +148,13 @@ The entry counts the eight word writes and the check-entry write as they
 reach SRAM, and notes a drop or a missing data phase. When all nine are done
 it retires, and sets the slot's valid bit unless it has lost the right to.
 
+An entry is held from edge 4 to the edge that sets the valid bit, which is
+``WR_LAT``/2 + 7 core cycles (10 in the table above), and one cycle more when
+one of its writes waits in a queue, the most a write waits at the configured
+depth. A retiring entry can be taken again in the same cycle. At one write
+every four core cycles, eight entries therefore cover 32 cycles, which is a
+``WR_LAT`` of 48.
+
 Every clear removes that right from the writes that were decoded before it.
 A staged WR marks every older busy entry of its slot as superseded, a WRP
 marks them cancelled, and disabling stores, a write without an open row or a
@@ -173,13 +181,13 @@ The check entry is collected per tracker entry and written once, after the
 last chunk, because the 256x128 macro has no write mask.
 
 Each of the 18 banks has one port per core cycle and a write queue of
-``WQ_DEPTH`` entries (D below, 2 in this design). Reads claim the port ahead
-of the access. A read beat needs five banks. Beat 0 claims banks 8h + 0 to 3
-and check bank h, and beat 1 claims banks 8h + 4 to 7 and check bank h
-again. A
-beat is granted only in a cycle at whose start each of its five queues holds
-at most D - 1 entries, so each of them still has room for one more write. In
-each cycle a bank's port goes to:
+``WQ_DEPTH`` entries (D below). The block is built with D = 1 (see Sizes and
+budgets). Reads claim the port ahead of the access. A read beat needs five
+banks. Beat 0 claims banks 8h + 0 to 3 and check bank h, and beat 1 claims
+banks 8h + 4 to 7 and check bank h again. A beat is granted only in a cycle
+at whose start each of its five queues holds at most D - 1 entries, so each
+of them still has room for one more write, and no queue's oldest write has
+waited 8 core cycles or more. In each cycle a bank's port goes to:
 
 #. a granted read beat, else
 #. the oldest queued write, else
@@ -189,6 +197,41 @@ A write that cannot take the port waits in the queue. An arrival that would
 leave more than D entries after that cycle's port use is dropped, the younger
 of two first. Its line stays invalid until it is written again, and
 ``STATUS.OVERFLOW`` is set. DFI is never stalled.
+
+The age limit was added after the bank-queue model check found a
+counterexample at depths 2 and 3. A queue with one entry still allows claims,
+so a stream of reads to one half could hold a check entry in its queue for as
+long as the stream lasted, and its line read not valid long after its data
+had arrived. With the limit, a read is refused once the oldest write has
+waited 8 cycles, and that write takes the port in the same cycle. The model
+gives these worst waits, from a write's arrival to its SRAM write:
+
+.. list-table:: Worst waits in core cycles (bank-queue model)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - D
+     - Data bank
+     - Check bank
+   * - 1
+     - 1
+     - 1
+   * - 2
+     - 3
+     - 8
+   * - 3
+     - 3
+     - 9
+
+A check entry is written seven cycles after the line's last data beat when
+it does not wait, and the valid bit follows a cycle later. The worst wait of
+9 cycles therefore sets the bit 17 cycles after the last data beat. The
+interface specification bounds read-after-write at 20 cycles from the last
+data beat to the read's transfer, and the lookup comes at least 3 cycles
+after that, so the bound holds at every depth with 6 cycles to spare. At the
+configured depth the bit is set 9 cycles after the last data beat at the
+latest. The limit only removes claims, so the occupancy bounds below hold
+with it.
 
 Queue occupancy
 ~~~~~~~~~~~~~~~
@@ -254,66 +297,48 @@ overflow happens first.
 
 A deeper queue therefore lets more reads of one half run alongside full-rate
 writes before a line is lost, which is what the requirements ask of
-``WQ_DEPTH``.
+``WQ_DEPTH``. The block is built at depth 1 for its size (see Sizes and
+budgets), so at the configured depth it is the first row of the table that
+applies.
 
-*Overflow at the configured depth.* Both subchannels write lines of one half
-h, with their bursts in lockstep, so their chunks and then their check entries
-arrive in pairs every four cycles. The compute side reads lines of half h back
-to back, so that a beat is offered in every cycle. Counting cycle 0 as the one
-in which the first pair's chunk 0 reaches its banks:
+*Overflow at the configured depth.* At D = 1 a beat is granted only when all
+five of its queues are empty, so a single arrival under a claim is queued and
+never dropped, and a double arrival under a claim always loses its younger
+write. The traffic that reaches it has both subchannels write lines of one
+half h with their bursts in lockstep (first halves in the same phase), so
+every chunk and then the check entries arrive at their banks in pairs. The
+compute side reads lines of half h back to back, so that a beat is offered in
+every cycle. With ``BURST_ORDER`` at its reset value, and counting cycle 0 as
+the one in which the pair's chunk 0 reaches banks 8h + 0 and 8h + 1:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 16 14 22 20
+   :widths: 8 30 18 10 34
 
    * - Cycle
-     - Arrivals at check bank h
-     - Entries at start
+     - Arrivals
+     - Queues of the beat at start
      - Beat
-     - Claim
-     - Entries at end
-   * - 4
-     - 2 (first pair)
-     - 0
+     - Result
+   * - 0
+     - chunk 0 of both lines at banks 8h + 0 and 8h + 1
+     - all empty
      - beat 0
-     - granted
-     - 2
-   * - 5
-     - 0
-     - 2
+     - Granted. Each of the two banks queues a's word and drops b's.
+   * - 1
+     - chunk 1 of both lines at banks 8h + 2 and 8h + 3
+     - all empty
      - beat 1
-     - refused, a write is served
-     - 1
-   * - 6
-     - 0
-     - 1
-     - beat 1
-     - granted
-     - 1
-   * - 7
-     - 0
-     - 1
-     - beat 0
-     - granted
-     - 1
-   * - 8
-     - 2 (second pair)
-     - 1
-     - beat 1
-     - granted
-     - 2, the younger arrival is dropped
+     - Granted. Banks 8h + 0 and 8h + 1 write a's words, banks 8h + 2 and
+       8h + 3 take a's words and queue b's.
 
-The dropped check entry belongs to the younger line of the second pair (the
-one on subchannel b when both start in the same phase), which never becomes
-valid. The data banks of half h hold at most two entries in this sequence.
-The read engine only keeps this pace while the response FIFO has room, so
-the traffic starts with an empty response FIFO and ``cmp_rsp_ready`` held
-at 1.
-
-Note that the same traffic delays writes. While the check bank holds one
-waiting entry and is claimed every cycle, that entry waits, so a line can
-become valid later than the seven cycles of the write path. The interface
-specification states the read-after-write bound with that condition.
+The line on subchannel b never becomes valid and ``STATUS.OVERFLOW`` is set,
+while a's line completes. Had beat 1 been offered in cycle 0, the pair would
+have passed, so whether a given pair loses a write depends on the beat
+parity. A few pairs in a row reach it. The check entries can be lost in the
+same way four cycles later, under a granted beat of either kind. The read
+engine only keeps this pace while the response FIFO has room, so the traffic
+starts with an empty response FIFO and ``cmp_rsp_ready`` held at 1.
 
 Read path
 ---------
@@ -352,6 +377,13 @@ Each sits as core registers next to its user, on one map bus that the map
 control drives from AXI or from the probe. Each table returns its read value
 on the same bus. The tables can be written only with stores disabled and the
 pipeline empty, so no line is ever stored under a half-written map.
+
+The read data of the tables and the pipeline's busy flag come from across
+the block, so the map control registers both before use. This was needed to
+close timing in run P2 (the table read mux was the worst path, at -45 ps).
+A register read over AXI therefore takes one core cycle more than the bus
+alone, and the refusal rules of the interface specification see ``BUSY`` in
+its registered form.
 
 The probe works while armed over AXI with stores disabled. Each mode needs
 training lines written by the host with a known pattern.
@@ -485,11 +517,13 @@ cfg divide gate and ``clk_cfg``
 The cfg clock is a clock gate on the trunk whose enable is a register that
 toggles every core cycle. cfg is therefore core divided by two, high in the
 first half of every other core cycle (469 ps high in 1.876 ns), and it shares
-the core source, so paths between core and cfg are timed as synchronous. The
-toggle register is loaded with a known value at the edge where the reset
-request first asserts and keeps toggling through the reset, so cfg edges go
-on while the block is in reset and are defined after power-up. In shift mode
-the gate's test enable opens it.
+the core source, so paths between core and cfg are timed as synchronous.
+While the core logic is held in reset, the toggle register is held at 0 and
+the reset itself holds the gate's enable high, so cfg then runs at the core
+rate. Every cfg flop therefore sees the reset at the first core edge after
+it asserts, and cfg edges are defined after power-up. The toggling resumes
+when the core logic leaves reset. In shift mode the gate's test enable opens
+it.
 
 The AXI port runs on cfg, so the block forwards that clock on ``clk_cfg``. It
 is taken from a cfg leaf whose arrival at the pin matches the mean arrival at
@@ -567,6 +601,9 @@ Scan
 Scan is muxed-D. Scan flops replace plain flops after the floorplan, and the
 16 chains are stitched by location after global placement. Chains stay
 inside one clock domain, and none ends on a synchronizer's first stage. In
+run P3, chains 0 to 14 hold 1,022 or 1,023 flops each on ``clk_core``, cfg
+included, and chain 15 holds the 544 flops on ``clk_cmp``. ``scan_en`` has a
+buffer tree of its own (1,092 buffers, at most 18 loads a net). In
 shift mode ``scan_en`` is 1 by case analysis, ``test`` runs at 100 MHz on
 both clock pins, and each clock gate is opened by its test enable. The RTL uses
 synchronous resets behind reset synchronizers, because the kit's scan flops
@@ -586,30 +623,37 @@ different cycles.
 Core reset sequence
 -------------------
 
-#. The synchronized request asserts. From that edge the AXI ready outputs are
-   0, and the request crosses to the cmp side, which lowers
-   ``cmp_req_ready`` from a flop.
-#. Five core cycles after the request, the core and cfg logic enter reset.
-   By then the cmp side has stopped accepting requests.
-#. Every regional gate is forced open while any reset is asserted, and the
-   cfg divider keeps running, so every gated flop sees the reset.
+#. The synchronized request asserts at edge F. At the next edge it sets the
+   core flush flag, which crosses to the cmp side through two stages. The
+   cmp side then stops accepting requests, because the synchronized flag
+   masks the output of its ready flop. The AXI ready outputs fall at the first
+   cfg edge after F, from a cfg register.
+#. Every regional gate is forced open from the request on, so the gated
+   regions run while the reset is on its way.
+#. Six core cycles after the request (edge F + 6), the core and cfg logic
+   enter reset. By then the cmp side has stopped accepting requests. The
+   cfg divide gate is held open while the logic is in reset, so every gated
+   and cfg flop sees the reset at the next core edge.
 #. The cmp side flushes both FIFOs by whole lines and answers every request
-   that it accepted and has not answered with two aborted beats.
+   that it accepted and has not answered with two aborted beats, except a
+   line whose beat 0 is already on the port (see the interface
+   specification).
 #. On release the request drops through the same synchronizer, and the core
-   logic leaves reset with it.
+   logic leaves reset six cycles later, through the same delay.
 
 Minimum lengths
 ---------------
 
-The minimum length of each reset covers every clock, pipeline and handshake
-that the reset must clear. We count it in cycles of the reset's own domain,
-with the other domain's times converted and rounded up. A two-stage
-synchronizer sees a held request at its second stage one to two of its own
-periods after the request rises, and the logic behind it acts at the next
-edge, as section "A held request still needs two synchronizer stages" of
-*Reset release and clock-domain handshakes* works through. A round trip
-through a pair of synchronizers adds both directions, as in the section on
-the six-event handshake in numbers of the same lesson.
+Each minimum length covers what the reset must get done while it is held.
+A two-stage synchronizer sees a held request
+at its second stage one to two of its own periods after the request rises,
+and the logic behind it acts at the next edge, as section "A held request
+still needs two synchronizer stages" of *Reset release and clock-domain
+handshakes* works through.
+
+For the core reset we add up the whole sequence from the fall of the pin,
+which is the safe count, in core cycles with the cmp side's times converted
+and rounded up.
 
 .. list-table:: rst_core_n
    :header-rows: 1
@@ -619,48 +663,64 @@ the six-event handshake in numbers of the same lesson.
      - Core cycles
    * - Pin to synchronized request, two stages
      - 2
-   * - Request to core logic reset. The cmp side must stop first, and two
-       cmp stages and a flop take at most three cmp periods (3.75 ns), which
-       is four core cycles, plus one cycle of margin
-     - 5
-   * - Gate wake-up, from the forced-open enable to the first gated edge
-     - 1
-   * - One cfg edge under reset, cfg edges coming every second core edge
-     - 2
-   * - FIFO flush handshake in both domains. The zeroed core-side pointers
-       reach the cmp side and it acts (3 cmp periods, 4 core cycles), then
-       the cmp side's flushed pointers come back through the core side's two
-       stages (2 core cycles)
+   * - Request to core logic reset. The cmp side must stop first. The flush
+       flag takes one core cycle, and the cmp side's two stages and its
+       ready gate take at most three cmp periods (3.75 ns), which is four
+       core cycles. One cycle of margin
      - 6
-   * - Minimum low time of ``rst_core_n``
+   * - First reset edge. The regional gates have been open since the
+       request, and the divide gate opens with the reset, so the gated and
+       the cfg flops see it at the next core edge
+     - 1
+   * - FIFO flush handshake. The core-side pointers are zeroed at that edge
+       and reach the cmp side through its two stages, which acts at the next
+       edge (3 cmp periods, 4 core cycles). The cmp side zeroed its own
+       pointers when the flush flag reached it, and the core side has them
+       back through its two stages before this step ends
+     - 4
+   * - Sequence complete
+     - 13
+   * - Minimum low time of ``rst_core_n``, with 3 cycles of margin
      - 16
 
-The cfg edge and the flush both start at the first gated edge, so the sum
-holds two cycles of margin where they overlap.
+The delay is one cycle longer than the plan's five, but the cfg flops now
+see the reset at the same edge as the gated flops, and the two directions of
+the flush run side by side. So 16 core cycles still hold.
+
+A cmp reset is counted differently. Its release passes through the same
+stages as its assertion, and the cmp side stays flushed until it sees the
+core side's flush end, whenever the pin rises. So the low time must cover
+what the core side's flush needs, which lasts as long as the pin is low less
+the synchronizers' uncertainty. The core side zeroes its FIFO pointers only
+after its flush has been high for five cycles, so that the cmp side ignores
+them before they jump.
 
 .. list-table:: rst_cmp_n
    :header-rows: 1
    :widths: 75 25
 
    * - Step
-     - cmp cycles
-   * - Pin to synchronized cmp reset, two stages
-     - 2
-   * - The core side sees the cmp reset through two core stages, its read
-       region's gate opens (3 core cycles, 2.81 ns), and it flushes the read
-       engine and its FIFO pointers
-     - 3
-   * - The zeroed core-side pointers come back through the cmp side's two
-       stages, and the cmp logic acts at the next edge
-     - 3
-   * - Minimum low time of ``rst_cmp_n``
-     - 8
+     - ns
+   * - Core-side flush: five cycles of settling and the edge that zeroes
+       the pointers (6 core cycles)
+     - 5.63
+   * - The zeroed pointers must reach the cmp side ahead of the flush's end,
+       which takes one cmp period more at worst through the two pairs of
+       stages
+     - 1.25
+   * - The flush can be shorter than the pin low time by one cmp and one
+       core period of synchronizer uncertainty
+     - 2.19
+   * - Total
+     - 9.07
+   * - Minimum low time of ``rst_cmp_n``, 8 cmp cycles
+     - 10.0
 
 Both lengths also bring the block out of an unknown power-up state. The
-synchronizers, the five-cycle delay line and the gate latches need only
+synchronizers, the six-cycle delay line and the gate latches need only
 their own clock edges with the pin held low, and each control flop then
-sees a reset edge. The four-state reset simulation checks that no control
-output is unknown after these lengths.
+sees a reset edge. The four-state reset simulation (``make xcheck``) checks
+that no control output is unknown after these lengths.
 
 What each reset alone does
 --------------------------
@@ -709,8 +769,8 @@ Power and IR drop
 =================
 
 The specification's limits take 4 mW for each 256x64 macro, 7 mW for each
-256x128 and 2 mW for each register file, 88 mW for the 23 macros. Over a core
-of 0.047 mm2 that alone is about 1.9 W/mm2. The logic's share
+256x128 and 2 mW for each register file, 88 mW for the 23 macros. Over the
+core of 0.0516 mm2 that alone is about 1.7 W/mm2. The logic's share
 comes from the workload run's activity and is to be measured.
 
 The limit on static IR drop is 2% per rail. The chip's own grid will add its
@@ -725,9 +785,10 @@ straps on each side of it are placed to carry its share.
 Floorplan
 =========
 
-The floorplan below is derived from the plan's first estimates. It is
-recomputed from the first synthesis and frozen at RTL freeze, together with
-the gate sites and their planned arrivals.
+The floorplan below is the one that ``flow/floorplan.tcl`` builds, with the
+outline recomputed from the first synthesis. The outline, the pins, the gate
+sites and their planned arrivals are to be frozen at RTL freeze, which has not
+been declared yet, so they can still change.
 
 Outline
 -------
@@ -741,8 +802,12 @@ cells and macros over the core less the keep-out.
 
    * - Item
      - um2
-   * - Cells after scan (first estimate)
-     - 8,700
+   * - Cells of the first synthesis (17,311 flops)
+     - 9,649
+   * - Scan flops, 0.0729 um2 more for each flop
+     - 1,262
+   * - Hold buffers at the SRAM inputs, about 3,500 BUFx2
+     - 255
    * - 16 x fakeram_256x64, 16.72 x 42.0 um
      - 11,236
    * - 2 x fakeram_256x128, 16.72 x 84.0 um
@@ -750,79 +815,124 @@ cells and macros over the core less the keep-out.
    * - 5 x fakeregfile_64x64, 8.36 x 28.0 um
      - 1,170
    * - Cells and macros
-     - 23,915
+     - 26,381
    * - Over 52%
-     - 45,990
+     - 50,732
    * - Plus the keep-out, 30 x 30 um
-     - 46,890
+     - 51,632
 
-With a width of 1.3 times the height, the core is 246.9 x 189.9 um, which we
-round to 247 x 190 um (51.96% utilization).
+At 1.3:1 that is a core of 259.1 x 199.3 um, which is snapped to 4,798 sites
+of 0.054 um and 738 rows of 0.27 um, so 259.092 x 199.26 um (1.300:1). The
+die adds 2.16 um (eight rows) on every side and is 263.412 x 203.58 um. The
+first synthesis was at ``WQ_DEPTH`` 2. At depth 1 the utilization at the
+floorplan is 50.8% (run P3).
 
 Keep-out
 --------
 
 The keep-out is 30 x 30 um, with its west edge at 58% of the core width
-(x = 143.3 um) and its south edge at 16% of the core height (y = 30.4 um). It
-lies in the south band, between the ingress and the banks, and clear of the
-macro band. The top places its thermal sensor and process monitor there, over
-the die's hot spot, so the block puts no cells and no wires on M1 to M7 in
-it, supply straps included.
+(x = 150.27 um from the core's west edge) and its south edge at 16% of the
+core height (y = 31.88 um). It lies in the south band, between the ingress
+and the banks, and clear of the macro band. The top places its thermal sensor
+and process monitor there, over the die's hot spot, so the block puts no
+cells and no wires on M1 to M7 in it, supply straps included. Rows through it
+and a 1 um margin round it are split at its edges. A soft blockage 5 um wide
+rings it and keeps the placer's density low there, because the first global
+route overflowed where wires turn at its corners.
 
 Bands
 -----
 
+Coordinates are from the core's south-west corner.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 64
+   :widths: 20 18 62
 
    * - Band
      - y (um)
      - Contents
    * - South
-     - 0 to 62
+     - 0 to 66.42
      - DFI ingress a in the west half and b in the east half along the south
        edge, probe and unswizzle west of the keep-out, crossbar in the centre
        just below the macro band
    * - Macro band
-     - 62 to 148
-     - Five column pairs of macros, 84 um high, with 1 um above and below
+     - 66.42 to 150.96
+     - Five column pairs of macros
    * - North
-     - 148 to 190
-     - The five response FIFO macros in a row, the read gather, the request
-       FIFO and the compute port's registers along the north edge. AXI and
-       cfg logic in the north-west
+     - 150.96 to 199.26
+     - The five response FIFO macros in a row at y = 155.28, 12 um apart and
+       centred, the read gather, the request FIFO and the compute port's
+       registers along the north edge. AXI and cfg logic in the north-west
 
-In the macro band each column is two 256x64 macros high, or one 256x128. Half
-A's banks 0 to 7 fill the two western pairs, the check banks the centre pair,
-and half B's banks 8 to 15 the two eastern pairs. All macro pins are on M4 on
-the macro's left edge, so the left macro of each pair is mirrored (MY) and
-both columns face the pair's shared channel. Each bank's queue, SRAM input
-register and hold buffers sit in that channel.
+The five column pairs fill the core width, each 51.82 um wide with a
+channel of 18.38 um between its two columns. Each column is two 256x64
+macros high, 0.54 um apart (two rows, so that the router has room at the
+pins at the top of the lower one), or one 256x128. Half A's banks 0 to 7 fill
+the two western pairs, the check banks the centre pair, and half B's banks 8
+to 15 the two eastern pairs. In each pair of a half, the west column holds
+words 0 and 1 (or 4 and 5) and the east column words 2 and 3 (or 6 and 7),
+with the even word at the bottom. All macro pins are on M4 on the macro's
+left edge, so the west macro of each pair is mirrored (MY) and both columns
+face the pair's shared channel. Each bank's queue, SRAM input register and
+hold buffers sit in that channel, which carries the 139 pins of each 256x64
+macro at 0.288 um pitch. Signals between the south and north bands, and the
+trunk to the read gate, cross the band on M5 to M7 over the macros, which
+block M1 to M4 only.
 
-The plan sized the channels at about 16 um. Five pairs at 16 um need
-5 x (2 x 16.72 + 16) = 247.2 um, which is more than the 246.9 um core width.
-We therefore use 15 um channels. Five pairs then take 242.2 um, which leaves
-0.8 um at each core edge and between pairs, where no cells are placed. A
-channel of 15 um still leaves rows of at least 14 um beside the macros, which
-tap-cell insertion needs, and it carries the 139 pins of each 256x64 macro at
-0.288 um pitch. Signals between
-the south and north bands, and the trunk to the read gate, cross the band on
-M5 to M7 over the macros, which block M1 to M4 only.
+Clock gate sites
+----------------
+
+The gate cells are placed by the floorplan script, snapped to a site and a
+row. The planned arrival at each gate is the insertion target at SS less the
+latency of its region's subtree. The target is 345 ps, set by the banks gate,
+which is the farthest from the clock pin. The cfg gate runs on its own target
+and takes the trunk's delay as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Gate
+     - x, y (um)
+     - Planned arrival at SS
+   * - ``u_gate_ingress``
+     - 101.03, 32.94
+     - 103 ps
+   * - ``u_gate_cmd``
+     - 101.03, 35.10
+     - 103 ps
+   * - ``u_gate_xbar``
+     - 129.55, 55.08
+     - 132 ps
+   * - ``u_gate_banks``
+     - 129.55, 108.54
+     - 132 ps, in the centre pair's channel
+   * - ``u_gate_read``
+     - 129.55, 187.38
+     - 150 ps, with a delay buffer in the read subtree so that its macros
+       can come 40 ps early
+   * - ``u_gate_cfg``
+     - 25.00, 179.28
+     - 85 ps
+
+Every site lies west of the keep-out. The script writes these sites and
+arrivals to the clock gate plan that the clock report checks.
 
 Pins
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 14 32
+   :widths: 14 46 12 28
 
    * - Edge
      - Ports
      - Pins
      - Layer
    * - South
-     - ``dfi_a_*``, ``dfi_b_*``, each subchannel over its ingress half
+     - ``dfi_a_*`` on the west half, ``dfi_b_*`` on the east half
      - 388
      - M5
    * - North
@@ -830,16 +940,19 @@ Pins
      - 361
      - M5
    * - West
-     - ``axi_*``, ``clk_core``, ``rst_core_n``, ``clk_cfg``
+     - ``clk_core`` at y = 65.42 um, ``rst_core_n`` from 8 to 2 um below
+       it, ``axi_*`` and ``clk_cfg`` from y = 130.96 um to the top
      - 109
-     - M4 or M6
+     - M4
    * - East
-     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``scan_en``, ``scan_in``, ``scan_out``, from y = 150.96 um to the top
      - 33
-     - M4 or M6
+     - M4
 
-M1 to M7 carry signals and supplies. The check of the placed design against
-these rules is ``scripts/check_floorplan.py``.
+Pins keep 4 um from the corners and 2 tracks from each other. M1 to M7 carry
+signals and supplies. The check of the placed design against these rules is
+``scripts/check_floorplan.py``, which also allows M6 on the west and east
+edges.
 
 Sizes and budgets
 =================
@@ -847,54 +960,66 @@ Sizes and budgets
 Cells
 -----
 
+The plan's budget was 43,000 cells after synthesis and about 50,000 placed.
+The block came out above it at every depth. At ``WQ_DEPTH`` 1, run P3
+(RTL of commit 59b57b3) has 58,686 cells after synthesis and 66,711 placed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Unit
-     - Cells after synthesis
-   * - DFI ingress, both
+     - Plan
+     - Synthesized at depth 1 (runs P2, P3)
+   * - DFI ingress, both, with the open-row tables
      - 8,500
-   * - Signature probe
-     - 5,500
-   * - Address unswizzle, both
-     - 4,500
-   * - Map and AXI
-     - 5,000
+     - about 15,000
    * - Transpose crossbar
      - 8,000
-   * - Bank scheduler at depth 2
-     - 8,500
-   * - Read gather
-     - 3,000
+     - 9,600
+   * - Bank scheduler
+     - 8,500 (depth 2)
+     - 16,000
+   * - Signature probe, address unswizzle, map and AXI, read gather
+     - 18,000
+     - about 18,100, the rest of run P3's total
    * - Total
      - 43,000
+     - 58,686
 
-Placement adds about 15%: hold buffers at the macro inputs (about 3,500 for
-2,170 pins, of which the 320 mask pins of the register files are tied and
-need none), the clock tree, and repair. One step of ``WQ_DEPTH`` is about
-2,900 cells, all in the bank scheduler.
+The bank scheduler grew most, because each queue entry holds a 128-bit
+write, and the ingress units carry their open-row tables. Placement adds
+13.7 to 13.8% (scan flops, hold and slew buffers, repair).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 16 34 34
 
    * - WQ_DEPTH
+     - Run
      - After synthesis
-     - Placed, projected
+     - Placed
    * - 1
-     - 40,100
-     - 46,100
+     - P2
+     - 57,896
+     - 65,907
+   * - 1
+     - P3
+     - 58,686
+     - 66,711
    * - 2
-     - 43,000
-     - 49,450
+     - P1
+     - 62,819
+     - 71,452
    * - 3
-     - 45,900
-     - 52,800
+     - none
+     - about 65,500, projected (one more entry per queue adds about 2,700)
+     - about 74,500, projected
 
-``WQ_DEPTH`` is set to the depth whose placed count comes nearest 50,000, on
-a projection from the first synthesis and the growth seen at the first
-placement. On these estimates that is 2.
+Every depth lies above the planned 50,000 placed cells, and depth 1 comes
+nearest, so the block is built with ``WQ_DEPTH`` = 1. The difference between
+P2 and P3 is the timing fix described under Map and probe and two smaller
+ones in the bank read mux and the compute port.
 
 Port budgets
 ------------
