@@ -39,6 +39,20 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
 }
 
+# Every wire that meets the keep-out turns at its corners, where the first
+# global route overflowed. A ring of 5 um that the placer leaves nearly empty
+# gives them room. It is soft, because tap cells stand in it.
+set ring [to_dbu 5.0]
+lassign $keepout x1 y1 x2 y2
+foreach box [list \
+  [list [expr {$x1 - $ring}] [expr {$y1 - $ring}] [expr {$x2 + $ring}] $y1] \
+  [list [expr {$x1 - $ring}] $y2 [expr {$x2 + $ring}] [expr {$y2 + $ring}]] \
+  [list [expr {$x1 - $ring}] $y1 $x1 $y2] \
+  [list $x2 $y1 [expr {$x2 + $ring}] $y2]] {
+  set halo [odb::dbBlockage_create $block {*}$box]
+  $halo setSoft
+}
+
 # Macro band
 # Five column pairs, two macros high, fill the core width. Pins are on the
 # left edge of each SRAM, so the left column of a pair is mirrored and both
@@ -46,6 +60,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # half B east.
 set ram_width 16.72
 set ram_height 42.0
+# The two SRAMs of a column stand apart by two rows, because a pin at the top
+# of the lower one left no spacing to the upper one for the router.
+set ram_gap 0.54
 set pair_count 5
 set channel [expr {($core_width - 2 * $pair_count * $ram_width) / $pair_count}]
 set pair_width [expr {2 * $ram_width + $channel}]
@@ -67,7 +84,7 @@ foreach inst [$block getInsts] {
     set word [expr {$bank % 8}]
     set pair [expr {$half * 3 + $word / 4}]
     set column [expr {($word % 4) / 2}]
-    set y [expr {$band_ly + ($word % 2) * $ram_height}]
+    set y [expr {$band_ly + ($word % 2) * ($ram_height + $ram_gap)}]
   } elseif {[regexp {^u_check_(\d+)\.} $name -> half]} {
     set pair 2
     set column $half
@@ -85,7 +102,7 @@ foreach inst [$block getInsts] {
 set fifo_width 8.36
 set fifo_gap 12.0
 set fifo_count 5
-set band_uy [expr {$band_ly + 2 * $ram_height}]
+set band_uy [expr {$band_ly + 2 * $ram_height + $ram_gap}]
 set fifo_ly [expr {$band_uy + 4.32}]
 set fifo_lx [expr {$core_lx + ($core_width - $fifo_count * $fifo_width - ($fifo_count - 1) * $fifo_gap) / 2}]
 foreach inst [$block getInsts] {
@@ -140,24 +157,26 @@ foreach row [$block getRows] {
 
 # Clock gate sites
 # The trunk runs east from clk_core at the band boundary, and every site lies
-# west of the keep-out. A planned arrival is the trunk delay to the site at
-# SS: 60 ps for the pin buffer and the first trunk buffer, then 0.35 ps for
-# each um of buffered trunk, rounded to 5 ps. The rest of the 350 ps insertion
-# target is the subtree of the region. The command registers take their clock
-# at the ingress site.
+# west of the keep-out. A planned arrival is the insertion target at SS less
+# the latency of the region's subtree, as the clock tree measured it (ingress
+# 242 ps, crossbar 213, banks 217, read 195). The target is 345 ps, which
+# leaves the banks gate, the farthest from the pin, no delay to add. The read
+# subtree holds a delay buffer, so that its macros can come 40 ps early.
+# cfg runs on its own clock and target, so its gate takes the trunk as it
+# is. The command registers take their clock at the ingress site.
 set clock_pin_y [expr {$band_ly - 1.0}]
 set mid_x [expr {$core_lx + $core_width / 2}]
 set gate_sites [list \
-  ingress [expr {$core_lx + 0.39 * $core_width}] [expr {$core_ly + 33.0}] \
-  cmd     [expr {$core_lx + 0.39 * $core_width}] [expr {$core_ly + 35.0}] \
-  xbar    $mid_x [expr {$core_ly + 55.0}] \
-  banks   $mid_x [expr {$band_ly + $ram_height}] \
-  read    $mid_x [expr {$fifo_ly + 32.0}] \
-  cfg     [expr {$core_lx + 25.0}] [expr {$core_uy - 20.0}]]
+  ingress [expr {$core_lx + 0.39 * $core_width}] [expr {$core_ly + 33.0}] 103 \
+  cmd     [expr {$core_lx + 0.39 * $core_width}] [expr {$core_ly + 35.0}] 103 \
+  xbar    $mid_x [expr {$core_ly + 55.0}] 132 \
+  banks   $mid_x [expr {$band_ly + $ram_height}] 132 \
+  read    $mid_x [expr {$fifo_ly + 32.0}] 150 \
+  cfg     [expr {$core_lx + 25.0}] [expr {$core_uy - 20.0}] 85]
 
 set plan [open $::env(REPORTS_DIR)/clock_gate_plan.tsv w]
 puts $plan "gate\tx_um\ty_um\tplanned_arrival_ps"
-foreach {gate x y} $gate_sites {
+foreach {gate x y arrival} $gate_sites {
   set inst [$block findInst u_clock_control.u_gate_$gate.u_icg]
   if {$inst eq "NULL"} {
     utl::error FLW 903 "No clock gate u_clock_control.u_gate_$gate.u_icg."
@@ -178,8 +197,6 @@ foreach {gate x y} $gate_sites {
     utl::error FLW 904 "The site of gate $gate at ($x, $y) lies in no row."
   }
   place_inst -name [$inst getName] -location [list $x $y] -orientation $orientation -status FIRM
-  set trunk [expr {$x + abs($y - $clock_pin_y)}]
-  set arrival [expr {5 * round((60.0 + 0.35 * $trunk) / 5.0)}]
   puts $plan [format "%s\t%.3f\t%.3f\t%d" $gate $x $y $arrival]
 }
 close $plan

@@ -93,3 +93,13 @@ scheme = "qualified"
 from = ["u_read.u_response_fifo.status_column"]
 to = ["u_read.u_compute_port.beat_read", "u_read.u_compute_port.beat_status", "u_read.u_compute_port.line_status", "u_rsp_ram_*.u_ram.ren_in"]
 reason = "status column of the response FIFO, read only for lines behind the synchronized write pointer"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a word, so the byte-offset address bits select nothing"
