@@ -54,3 +54,11 @@ set_input_delay {*}$outside -max 3333 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3333 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# Functional inputs of scan flops
+# scan_en is 1 by case analysis, so every flop takes SI and no D pin is
+# captured while the chains shift. The D paths that cross between the core
+# and cmp trees (request FIFO words, pointers, their synchronizers and the
+# compute port) meet the single test clock with the two trees' skew, and are
+# timed for hold in func mode instead.
+set_false_path -hold -to [get_pins {u_read.*/D u_clock_control.u_core_flush_to_cmp.stage_1*/D u_clock_control.u_cmp_reset_sync.stage_1*/D}]
