@@ -53,3 +53,36 @@ has a short record in this folder.
      - 58,686 / 66,711
      - 10,919.7
      - first_placements.rst
+   * - R1
+     - working tree over 3f175c3 (layout scripts committed in 88086ac)
+     - routed, filled, GDS; whole sign-off
+     - +66.5 (sign-off, SS)
+     - 0
+     - -38.6 shift (SS), func met
+     - 0
+     - 0 router; 116 V1.S.3 in the deck
+     - 58,177 / about 74,700
+     - 11,848
+     - routed_first_signoff.rst
+   * - R2
+     - 88086ac layout, c624413 constraints
+     - routed; sign-off checks that R1 could not judge
+     - met in both modes
+     - 0
+     - -0.165 func FF; -12.0 shift output hold
+     - 0
+     - 0 router
+     - 58,686 / 74,735
+     - 12,060
+     - routed_first_signoff.rst
+   * - R3
+     - c624413
+     - routed again (4 threads); clock report
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router
+     - 58,686 / 74,631
+     - 
+     - routed_first_signoff.rst
