@@ -178,6 +178,8 @@ signoff:
 	signoff run signoff/dlt.toml --out build/signoff/dlt -j $(THREADS) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/dlt.v SCAN_DIR=$(BUILD)/scan_final || status=1; \
 	exit $$status
 
 ci-flow: synth floorplan place eqcheck check-floorplan early

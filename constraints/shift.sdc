@@ -57,8 +57,9 @@ set_output_delay {*}$outside -min 0 $outputs
 
 # Functional inputs of scan flops
 # scan_en is 1 by case analysis, so every flop takes SI and no D pin is
-# captured while the chains shift. The D paths that cross between the core
-# and cmp trees (request FIFO words, pointers, their synchronizers and the
+# captured while the chains shift (the proof is in the specification, section
+# "Timing exceptions"). The register-to-register D paths that cross between the
+# core and cmp trees (request FIFO words, pointers, their synchronizers and the
 # compute port) meet the single test clock with the two trees' skew, and are
-# timed for hold in func mode instead.
-set_false_path -hold -to [get_pins {u_read.*/D u_clock_control.u_core_flush_to_cmp.stage_1*/D u_clock_control.u_cmp_reset_sync.stage_1*/D}]
+# timed for hold in func mode instead. Paths from ports keep their hold check.
+set_false_path -hold -from [all_registers] -to [get_pins {u_read.*/D u_clock_control.u_core_flush_to_cmp.stage_1*/D}]

@@ -609,6 +609,25 @@ both clock pins, and each clock gate is opened by its test enable. The RTL uses
 synchronous resets behind reset synchronizers, because the kit's scan flops
 have no reset pin.
 
+Timing exceptions
+-----------------
+
+Every exception in the constraints sits beside its reason. In the functional
+mode they are the bounds on the asynchronous crossings between core and cmp
+and on the two reset pins (``set_max_delay -ignore_clock_latency`` with no
+hold check); the regional enables have none.
+
+The shift mode has one false path inside a clock: no hold check from a
+register to the D pin of the read side's flops and of the core flush
+synchronizer. The proof is structural. Every flop of the block is a scan flop
+(the scan swap replaces each one, and the floorplan check counts them), its
+scan-enable pin is on the ``scan_en`` tree, and ``scan_en`` is 1 by case
+analysis in this mode, so the flop's input multiplexer selects SI and the
+value at D is never stored while the chains shift. Only the SI paths carry
+data in this mode, and they keep every check; the scan shift simulation
+moves a pattern through every chain and compares every bit. The same D paths
+are checked for hold in the functional mode.
+
 Resets
 ======
 
