@@ -14,7 +14,10 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0
+# R2 read 3.8% of static drop at the FIFO row, in the middle of the die and
+# farthest from the edges along the M7 straps, so M7 is twice as dense as the
+# first grid. Twice as wide as well left global routing one gcell over.
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core_grid -layers {M1 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
 

@@ -86,3 +86,14 @@ has a short record in this folder.
      - 58,686 / 74,631
      - 
      - routed_first_signoff.rst
+   * - R4
+     - a4635a7
+     - routed (denser M7); timing, power, IR
+     - +72.6
+     - 0
+     - func met; -8.0 shift
+     - 0
+     - 0 router
+     - 58,686 / about 74,600
+     - 
+     - routed_first_signoff.rst

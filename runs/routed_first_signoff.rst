@@ -62,3 +62,16 @@ and R3's clock figures come from two builds of the same commit's scripts.
 
 Not run: the IR-drop rework of the FIFO row, a hold ECO on the routed
 database, and a whole sign-off with ``--record``.
+
+R4: denser M7 grid
+------------------
+
+With the M7 straps at twice the density (width 1.088 um as well left one
+global-route gcell over, so the width stayed 0.544 um), the layout routed
+clean again. ``signoff run --only power,ir,slack,parasitics,equiv,structure,
+crossings,routing,electrical,clocks`` gave setup slack +72.6 ps, func hold
+met at every corner, power 167.3 mW, and IR drop 3.51% on VDD and 3.14% on
+VSS at ``u_rsp_ram_1`` (from 3.83% and 3.35%). The shift-mode misses left are
+8 ps on the ``rst_core_n`` synchronizer and 2 to 6 ps of ``clk_cfg`` output
+hold. The scan shift simulation passed on this final netlist (16,867 bits).
+The clock report was not rerun on this layout.

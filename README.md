@@ -8,7 +8,7 @@ and 2 check banks (32 KB). A compute cluster on its own 800 MHz clock reads
 lines back by physical address through two-clock FIFOs. It is implemented flat
 in ASAP7 at 1.066 GHz with 23 SRAM macros.
 
-![routed layout, run R2](doc/layout.png)
+![routed layout, run R4](doc/layout.png)
 
 The specification is in [doc/](doc/index.rst): [doc/specification.rst](doc/specification.rst)
 (the design, floorplan, clocks, resets and budgets), [doc/interface.rst](doc/interface.rst)
@@ -22,12 +22,14 @@ router violation, and the whole sign-off has run once (run R1); the misses that
 remain are listed in `signoff/pending` with their figures. Figures below come
 from run R2, the checks of the sign-off command that changed after R1 (layout
 of commit 88086ac, constraints of c624413), and run R3, the project's clock
-report on the layout rebuilt at c624413.
+report on the layout rebuilt at c624413, and run R4, the timing, power and IR
+checks on the layout with the denser M7 grid (commit a4635a7). Power on the
+workload is 167.3 mW (R4).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS/TT/FF with OCV | 0.938 ns | met in both modes, setup slack +66 ps | R2 |
-| hold, every mode and corner | 8 ps uncertainty | 0.165 ps short on one SRAM input at FF; clk_cfg output hold in shift mode 6 to 12 ps short (pending) | R2 |
+| core clock, setup at SS/TT/FF with OCV | 0.938 ns | met in both modes, setup slack +72.6 ps | R4 |
+| hold, every mode and corner | 8 ps uncertainty | func met; shift mode 8 ps short on the rst_core_n synchronizer, clk_cfg output hold 2 to 6 ps short (pending) | R4 |
 | insertion delay core / cmp / cfg | 350 / 350 / 420 ps | 325.1 / 344.7 / 315.7 ps mean at SS (latest core register 347.9) | R3 |
 | register skew per domain | 80 ps | core 45.1, cfg 17.3, cmp 7.0 ps | R3 |
 | routed arrival at each regional gate | within 25 ps of plan | 3.8 to 17.8 ps early ([table](runs/r3_gate_arrivals.rst)) | R3 |
@@ -36,7 +38,7 @@ report on the layout rebuilt at c624413.
 | SLVT share of cells | at most 32% | 0.9% | R3 |
 | outline | near 1.3:1 at 52% | 263.4 x 203.6 um die, core 1.300:1, 50.8% at the floorplan | P3 |
 | keep-out 30 x 30 um, layers M1 to M7 | | clear, M1 to M7 only | P3, R2 |
-| static IR drop | 2% per rail (1% design target) | 3.83% VDD, 3.35% VSS at the FIFO row (pending) | R2 |
+| static IR drop | 2% per rail (1% design target) | 3.51% VDD, 3.14% VSS at the FIFO row (pending) | R4 |
 | DRC | no class beyond a stock block's | 116 V1.S.3 markers (pending) | R1 |
 | throughput, `cycles_per_line` | at most 2.0 | 2.00 | bench, commit 6d579b0 |
 | mutants | 85% / 70% | 28 of 30 / 17 of 20 | bench |
