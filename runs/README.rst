@@ -87,7 +87,7 @@ has a short record in this folder.
      - 
      - routed_first_signoff.rst
    * - R4
-     - a4635a7
+     - 853bff4 (grid)
      - routed (denser M7); timing, power, IR
      - +72.6
      - 0

@@ -23,7 +23,7 @@ remain are listed in `signoff/pending` with their figures. Figures below come
 from run R2, the checks of the sign-off command that changed after R1 (layout
 of commit 88086ac, constraints of c624413), and run R3, the project's clock
 report on the layout rebuilt at c624413, and run R4, the timing, power and IR
-checks on the layout with the denser M7 grid (commit a4635a7). Power on the
+checks on the layout with the denser M7 grid (layout scripts of 853bff4). Power on the
 workload is 167.3 mW (R4).
 
 | target (the specification's) | limit | measured | run |
