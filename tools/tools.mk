@@ -31,3 +31,7 @@ sim_run = $(SIM) -f $(1) --top $(2) $(SIM_OPTIONS) --seed $(3) $(4) > $(5) 2>&1
 # Log messages of a constraint that matches nothing, which stop the build
 SYNTH_SDC_FAULTS = SDC-002
 PNR_SDC_FAULTS = STA-(0349|0363|0366|0471|0473)
+
+# Hold repair in the ECO stage mends only the endpoints that miss the margin;
+# by default the router's repair also pads ends that already meet it.
+PNR_HOLD_REPAIR_ARGS = -hold_missed_only
