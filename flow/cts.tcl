@@ -255,9 +255,12 @@ dict for {gate inst} $gates {
 
 set tree_names [lmap net $tree_nets {$net getName}]
 utl::info FLW 932 "Building trees on [llength $tree_names] clock nets."
+# Clusters of up to 64 sinks, the most the tree builder takes. With 40 the
+# ingress tree (8,744 registers) came out with five or six levels from one
+# placement to the next, 30 ps apart, and the core skew with it.
 clock_tree_synthesis -clk_nets $tree_names \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf $clock_buffer \
-  -max_skew 40 -sink_clustering_size 40 -sink_clustering_max_diameter 60
+  -max_skew 40 -sink_clustering_size 64 -sink_clustering_max_diameter 60
 estimate_parasitics -placement
 
 # Subtrees of the gates
