@@ -6,6 +6,7 @@ include $(PROJECT_DIR)/tools/tools.mk
 BUILD ?= $(PROJECT_DIR)/build/dlt
 DESIGN_JSON ?= $(PROJECT_DIR)/design.json
 THREADS ?= 8
+SIGNOFF_FLAGS ?=
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -e -c
 
@@ -33,7 +34,9 @@ PLACE_INPUTS = $(BUILD)/floorplan/dlt.odb constraints/func.sdc flow/config.mk fl
 CTS_INPUTS = $(BUILD)/place/dlt.odb $(BUILD)/floorplan/clock_gate_plan.tsv constraints/func.sdc \
   constraints/shift.sdc flow/config.mk flow/cts.tcl flow/clock_procs.tcl flow/shift_hold.tcl
 ROUTE_INPUTS = $(BUILD)/cts/dlt.odb flow/config.mk flow/route_layers.tcl
-FINAL_INPUTS = $(BUILD)/route/dlt.odb flow/config.mk
+ECO_INPUTS = $(BUILD)/route/dlt.odb flow/eco_hold.tcl flow/route_layers.tcl constraints/func.sdc \
+  constraints/shift.sdc flow/config.mk tools/tools.mk
+FINAL_INPUTS = $(BUILD)/eco/dlt.odb flow/config.mk
 
 # Stage restart by content
 # A stage runs when the hash of its inputs' content differs from the one
@@ -53,7 +56,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan place eqcheck early check-floorplan ci-flow ci model clean \
-  cts route final picture clock-report signoff scan-sim xcheck
+  cts route eco final picture clock-report views signoff scan-sim xcheck
 
 all: ci-flow
 
@@ -141,11 +144,28 @@ route: cts
 	  cp $(REPORTS)/5_route_drc.rpt $(BUILD)/route/ && \
 	  echo "router violations: $$(grep -c '^violation type' $(BUILD)/route/5_route_drc.rpt || true)")
 
+# Hold ECO on the routed layout, one session a mode and a corner: the fast
+# corner repairs, and the slow one repairs what is left and guards setup.
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(BUILD)/eco/dlt.odb $(BUILD)/eco/eco_hold.rpt,\
+	  rm -rf $(BUILD)/eco && mkdir -p $(BUILD)/eco $(RESULTS) && \
+	  layout=$(BUILD)/route/dlt.odb && \
+	  for step in func/fast shift/fast func/slow shift/slow; do \
+	    mode=$${step%/*} && corner=$${step#*/} && log=$(BUILD)/eco/$${mode}_$$corner.log && \
+	    { $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_$${mode}_$$corner \
+	        CORNERS=$$corner DLT_MODE=$$mode DLT_LAYOUT=$$layout DLT_HOLD_REPAIR_ARGS='$(PNR_HOLD_REPAIR_ARGS)' \
+	        > $$log 2>&1 || { tail -20 $$log; exit 1; }; } && \
+	    layout=$(RESULTS)/5_4_eco_$${mode}_$$corner.odb && \
+	    cat $(REPORTS)/eco_$${mode}_$$corner.rpt >> $(BUILD)/eco/eco_hold.rpt; \
+	  done && \
+	  cp $$layout $(BUILD)/eco/dlt.odb && cp $(BUILD)/route/dlt.sdc $(BUILD)/eco/dlt.sdc && \
+	  cat $(BUILD)/eco/eco_hold.rpt)
+
 # Fill, final report, final DEF and the GDS merged with the kit's cells
-final: route
+final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(BUILD)/final/dlt.def $(BUILD)/final/dlt.gds,\
 	  rm -rf $(BUILD)/final && mkdir -p $(BUILD)/final && \
-	  cp $(BUILD)/route/dlt.odb $(RESULTS)/5_route.odb && cp $(BUILD)/route/dlt.sdc $(RESULTS)/5_route.sdc && \
+	  cp $(BUILD)/eco/dlt.odb $(RESULTS)/5_route.odb && cp $(BUILD)/eco/dlt.sdc $(RESULTS)/5_route.sdc && \
 	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && $(ORFS) do-gds && \
 	  cp $(RESULTS)/6_final.odb $(BUILD)/final/dlt.odb && cp $(RESULTS)/6_final.def $(BUILD)/final/dlt.def && \
 	  cp $(RESULTS)/6_final.v $(BUILD)/final/dlt.v && cp $(RESULTS)/6_final.gds $(BUILD)/final/dlt.gds && \
@@ -169,13 +189,36 @@ clock-report: final
 	python3 scripts/clock_report.py --slow $(BUILD)/reports/clock_slow.json --fast $(BUILD)/reports/clock_fast.json \
 	  --plan $(BUILD)/floorplan/clock_gate_plan.tsv --gate-table $(BUILD)/reports/gate_arrivals.rst
 
+# Hand-off views of the final layout. Each mode and corner is timed in a
+# session of its own, and the layout views come from the first of them.
+VIEWS = $(BUILD)/views
+
+views: final
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(BUILD)/reports
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner \
+	      CORNERS=$$corner DLT_VIEW_MODE=$$mode DLT_VIEW_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc \
+	      DLT_LAYOUT=$(BUILD)/final/dlt.odb DLT_VIEW_DIR=$(VIEWS) \
+	      > $(BUILD)/reports/views_$${mode}_$$corner.log 2>&1 || \
+	      { tail -20 $(BUILD)/reports/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	  cp constraints/$$mode.sdc $(VIEWS)/dlt_$$mode.sdc; \
+	done
+	cp $(BUILD)/final/dlt.gds $(VIEWS)/
+	python3 scripts/open_keepout.py --lef $(VIEWS)/dlt.lef --def $(BUILD)/final/dlt.def --out $(VIEWS)/dlt.lef
+	python3 scripts/check_views.py --lef $(VIEWS)/dlt.lef --def $(BUILD)/final/dlt.def \
+	  --pair $(VIEWS)/dlt_func_slow.lib $(VIEWS)/dlt_func_fast.lib \
+	  --shift-pair $(VIEWS)/dlt_shift_slow.lib $(VIEWS)/dlt_shift_fast.lib
+
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command
 # and the project's own checks
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final picture
 	status=0; \
-	signoff run signoff/dlt.toml --out build/signoff/dlt -j $(THREADS) || status=1; \
+	signoff run signoff/dlt.toml --out build/signoff/dlt -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) xcheck || status=1; \
@@ -185,7 +228,7 @@ signoff:
 ci-flow: synth floorplan place eqcheck check-floorplan early
 
 ci:
-	signoff run signoff/dlt.toml --only lock,design,bench,mutants --out build/signoff/ci -j $(THREADS)
+	signoff run signoff/dlt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j $(THREADS)
 	python3 -m pytest -q model scripts tests/xcheck
 	$(MAKE) ci-flow
 	DLT_BUILD=$(BUILD) python3 -m pytest -q tests/scan

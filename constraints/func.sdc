@@ -45,7 +45,11 @@ if {![info exists ::env(DLT_SCAN_EN_FREE)]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without drivers, because the model
+# would count the clock port's driver into every arc.
+if {![info exists ::env(DLT_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [get_ports dfi_*]
 set_load 10 [get_ports cmp_*]
 set_load 5 [get_ports axi_*]
