@@ -615,7 +615,18 @@ Timing exceptions
 Every exception in the constraints sits beside its reason. In the functional
 mode they are the bounds on the asynchronous crossings between core and cmp
 and on the two reset pins (``set_max_delay -ignore_clock_latency`` with no
-hold check); the regional enables have none.
+hold check). The regional enables have none. The reset pins are asynchronous
+in the shift mode too and get the same treatment there, with one test period
+as the bound, since each enters a two-stage synchronizer whatever the mode.
+
+``clk_cfg`` is a forwarded clock in both modes. In the functional mode it
+carries cfg, and in the shift mode, where ``scan_en`` opens the divide gate,
+it carries the test clock undivided (``test_cfg``). In each mode the pin is
+also timed as data against its own clock, with zero output delay, so that it
+stays constrained. Timed instead against the registers' mean arrival, as a
+register output would be, the pin missed hold in shift mode by 2 to 6 ps
+(run R4), which says nothing about a clock that no register at the chip
+samples.
 
 The shift mode has one false path inside a clock: no hold check from a
 register to the D pin of the read side's flops and of the core flush

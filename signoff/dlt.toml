@@ -15,6 +15,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# In shift mode scan_en opens the cfg divide gate, and clk_cfg forwards the
+# test clock undivided
+[[timing.clock]]
+name = "test_cfg"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
@@ -65,12 +73,49 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = "*"
+name = "dfi_*"
 modes = ["shift"]
 input_ns = [0.0, 3.333]
 output_ns = [0.0, 3.333]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = "cmp_*"
+modes = ["shift"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# clk_cfg carries the test clock out, and the reset pins are asynchronous in
+# both modes
+[[timing.port]]
+name = "clk_*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[crossing]]
 scheme = "synchroniser"
