@@ -121,9 +121,9 @@ Scan
        have half a test period (5 ns).
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - Chains 0 to 14, 1,022 or 1,023 flops each on ``clk_core`` (cfg
-       flops included), in run P3.
+       flops included), in run R5.
    * - ``scan_in[15]``, ``scan_out[15]``
-     - Chain 15, the 544 flops on ``clk_cmp``.
+     - Chain 15, the 545 flops on ``clk_cmp``.
 
 In shift mode the tester drives the 100 MHz ``test`` clock on both
 ``clk_core`` and ``clk_cmp``, with a third of the period outside for every
@@ -134,45 +134,54 @@ The order of each chain is in the chain table that placement writes.
 Hand-off views
 ==============
 
-GDS, DEF, netlist and final SDC come from the routed database through
-``make final``, the scan chain table from placement and the gate report from
-``make clock-report``. LEF, Liberty and SPEF are not built by the flow yet.
+``make views`` builds the views from the final layout into
+``build/dlt/views/`` and checks them (``scripts/check_views.py``). Each
+Liberty file is written in a session with only its corner loaded, from the
+constraints without drivers on the ports (``DLT_VIEWS`` skips them), because
+the timing model would count the clock port's driver into every arc.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 28 72
 
    * - View
      - Contents
-   * - GDS
+   * - ``dlt.gds``
      - The routed block with the macro layouts merged.
-   * - DEF
-     - The final placed and routed block.
-   * - Netlist
-     - Gate-level Verilog of the routed block, macros as instances.
-   * - SDC
-     - Constraints for the functional mode (``func``) and the shift mode
-       (``shift``).
-   * - Scan chain table
-     - The flops of each of the 16 chains in shift order.
-   * - Gate report
-     - Planned against measured arrival at each regional clock gate
-       (``make clock-report``).
-   * - LEF
-     - Abstract with pins and obstructions on M1 to M7, with the keep-out
-       left open.
-   * - Liberty
-     - Timing views at SS and FF, each written in a session with only that
-       corner loaded, from constraints without a driving cell on the ports.
-   * - SPEF
-     - Parasitics at the slow and fast extraction corners.
+   * - ``dlt.lef``
+     - Abstract with the pins, the M7 supply straps as pins, and
+       obstructions over the whole die on M1 to M7 except the keep-out.
+   * - ``dlt_func_slow.lib``, ``dlt_func_fast.lib``
+     - Timing models of the functional mode at SS and FF. Arcs are
+       relative to ``clk_core`` and ``clk_cmp``, and ``clk_cfg`` is an
+       output with an arc from ``clk_core``.
+   * - ``dlt_shift_slow.lib``, ``dlt_shift_fast.lib``
+     - Timing models of the shift mode. The tester drives one test clock
+       into both clock pins, so every arc is relative to ``clk_core``, and
+       ``clk_cmp`` has no arc of its own. Drive both pins from the same test
+       clock with equal arrival at the block's pins.
+   * - ``dlt.spef``
+     - Parasitics extracted from the final layout. ASAP7 has one set of RC
+       rules, so the one file serves every corner.
+   * - ``dlt.v``
+     - Gate-level netlist of the routed block, without power pins, taps or
+       fillers, macros as instances.
+   * - ``dlt_func.sdc``, ``dlt_shift.sdc``
+     - The block's constraints for both modes, as sign-off reads them. They
+       source the sign-off command's port-budget helper and expect
+       ``::clock_tree_built`` at 1.
+
+The final DEF, the scan chain table (placement's ``scan_chains.tsv``) and
+the gate-arrival report (``make clock-report``) come with them. The timing
+models leave out the paths of exceptions given with ``-through`` or ``-to``,
+which makes them slightly tight.
 
 Floorplan and keep-out
 ======================
 
 The die is 263.412 x 203.58 um, with a core of 259.092 x 199.26 um (1.300:1)
-and 2.16 um on every side. The outline, pin positions and gate sites are to
-be frozen at RTL freeze, which has not been declared yet. The block keeps a
+and 2.16 um on every side. The outline, pin positions, gate sites and their
+planned arrivals are frozen with the RTL. The block keeps a
 30 x 30 um area free of cells and wires on M1 to M7 for the chip's thermal
 sensor and process monitor. Its south-west corner is 152.43 um from the die's
 west edge and 34.04 um from its south edge (58% of the core width and 16% of
@@ -188,22 +197,20 @@ IR drop and power
 
 The IR-drop limit is 2% per rail for block and chip together, and the two
 drops add. The block's design target is 1% per rail, which leaves the other
-1% to the chip's grid from its bumps to the block's M7 straps. The macros
-account for 88 mW. The static drop and the block's total power at the
-workload's activity are to be measured.
+1% to the chip's grid from its bumps to the block's M7 straps. Fed over all
+of its M7 straps, the block drops 1.15% on VDD and 0.92% on VSS (run R5),
+so VDD leaves the chip 0.85% rather than 1%. The worst node is a macro clock
+buffer beside the response FIFO row, in the north band. On the workload the
+block draws 167.2 mW at TT, 149.4 mW of it in the macros (their Liberty
+power and the specification's share), so the figures are estimates.
 
 Open items
 ==========
 
-* The outline, pin positions, gate sites and their planned arrivals are to
-  be frozen at RTL freeze, which has not been declared.
-* The block is larger than planned: 58,686 cells after synthesis and 66,711
-  placed (run P3) against 43,000 and about 50,000.
-* Insertion delay, skew, port-register spread, the ``clk_cfg`` match and
-  the gate arrivals are to be measured on the routed block.
-* Static IR drop and total power are to be measured, and the cell count
-  after routing.
-* LEF, Liberty and SPEF views are not built yet.
 * All timing that involves the SRAM and register-file macros rests on their
-  typical-only models and is an estimate.
-* The block is not signed off yet.
+  typical-only models and is an estimate, as do power and IR drop.
+* The block is larger than planned: 58,200 cells after synthesis, 66,432
+  placed and 75,587 routed (run R5), against 43,000 and about 50,000.
+* The latest core register (crossbar region) is clocked 359.2 ps after the
+  pin at SS, 9 ps past the insertion target, while the mean is 325.7 ps.
+* In the shift-mode Liberty every arc is relative to ``clk_core``.

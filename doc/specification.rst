@@ -22,7 +22,7 @@ write is unswizzled back to its physical address and transposed into word
 order on the way into the buffer.
 
 The block is implemented flat in ASAP7 at 1.066 GHz, with 23 SRAM macros and
-66,711 placed cells in run P3 (the plan had about 50,000). Everything that
+66,432 placed cells in run R5 (the plan had about 50,000). Everything that
 is seen at its ports and registers is given in the interface specification.
 This document explains how the design carries it out, and derives the sizes,
 margins and floorplan.
@@ -601,9 +601,9 @@ Scan
 Scan is muxed-D. Scan flops replace plain flops after the floorplan, and the
 16 chains are stitched by location after global placement. Chains stay
 inside one clock domain, and none ends on a synchronizer's first stage. In
-run P3, chains 0 to 14 hold 1,022 or 1,023 flops each on ``clk_core``, cfg
-included, and chain 15 holds the 544 flops on ``clk_cmp``. ``scan_en`` has a
-buffer tree of its own (1,092 buffers, at most 18 loads a net). In
+run R5, chains 0 to 14 hold 1,022 or 1,023 flops each on ``clk_core``, cfg
+included, and chain 15 holds the 545 flops on ``clk_cmp``. ``scan_en`` has a
+buffer tree of its own (1,102 buffers, at most 18 loads a net). In
 shift mode ``scan_en`` is 1 by case analysis, ``test`` runs at 100 MHz on
 both clock pins, and each clock gate is opened by its test enable. The RTL uses
 synchronous resets behind reset synchronizers, because the kit's scan flops
@@ -800,25 +800,34 @@ Power and IR drop
 
 The specification's limits take 4 mW for each 256x64 macro, 7 mW for each
 256x128 and 2 mW for each register file, 88 mW for the 23 macros. Over the
-core of 0.0516 mm2 that alone is about 1.7 W/mm2. The logic's share
-comes from the workload run's activity and is to be measured.
+core of 0.0516 mm2 that alone is about 1.7 W/mm2. On the workload run the
+block draws 167.2 mW at TT, of which 149.4 mW is in the macros (their
+Liberty power and the specification's share) and 6.1 mW in the clock
+network (run R5).
 
 The limit on static IR drop is 2% per rail. The chip's own grid will add its
 drop to ours at integration, so the block's design target is 1% per rail,
 leaving the other 1% to the chip.
 
-The grid has followpins on M1 and straps on M5, M6 and M7. The M5 straps run
-over the macros, whose supply pins are on M4, and over the channels. The M7
-straps are the block's supply pins. No strap crosses the keep-out, so the
-straps on each side of it are placed to carry its share.
+The grid has rails on M1 and M2 along the rows and straps on M5 (5.4 um
+pitch), M6 (5.4 um) and M7 (10.8 um). The M5 straps run over the macros,
+whose supply pins are on M4, and over the channels. The via stacks from the
+rails start on M2, whose rails cap the V1 cuts as the deck's corner spacing
+rule wants. Each register file of the response FIFO draws about 6 mW through
+8.36 um of width, so a macro grid lays M5 straps at 1.08 um over it, clear
+of its signal pins on the west edge. The M7 straps are the
+block's supply pins. No strap crosses the keep-out, so the straps on each
+side of it are placed to carry its share. Run R5 read 1.15% on VDD and
+0.92% on VSS, with the worst node at a macro clock buffer beside the FIFO
+row.
 
 Floorplan
 =========
 
 The floorplan below is the one that ``flow/floorplan.tcl`` builds, with the
-outline recomputed from the first synthesis. The outline, the pins, the gate
-sites and their planned arrivals are to be frozen at RTL freeze, which has not
-been declared yet, so they can still change.
+outline recomputed from the first synthesis. The RTL is frozen as of commit
+3f175c3, its last change, and the outline, the pins, the gate sites and their
+planned arrivals are frozen with it.
 
 Outline
 -------

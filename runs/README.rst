@@ -1,6 +1,11 @@
 Runs
 ====
 
+The RTL is frozen as of commit 3f175c3, its last change, declared with run
+R5; the outline, pins, gate sites and planned arrivals are frozen with it.
+From here an RTL change needs a reason from a report, a review or a failing
+test, written in its commit, and coverage runs in CI.
+
 One row for each run that decided something. Timing is at placement with
 estimated parasitics and ideal clocks unless the stage says otherwise; setup
 is at SS, hold at SS and FF. Cells exclude taps, end caps and macros. Each run
@@ -88,12 +93,34 @@ has a short record in this folder.
      - routed_first_signoff.rst
    * - R4
      - 853bff4 (grid)
-     - routed (denser M7); timing, power, IR
+     - routed (denser M7); timing, power, IR, then a whole sign-off
      - +72.6
      - 0
      - func met; -8.0 shift
      - 0
-     - 0 router
+     - 0 router; 135 V1.S.3 in the deck
      - 58,686 / about 74,600
      - 
      - routed_first_signoff.rst
+   * - G1 to G5
+     - 014bcc1 and the grid trials
+     - routed, filled, GDS; clock report, IR screening
+     - not timed
+     - not timed
+     - not timed
+     - 0 (G1: 1 gcell)
+     - 0 router (G4: 12)
+     - 58,200 / 66,432 (G5)
+     - 
+     - grid_rework.rst
+   * - R5
+     - 25de6fb (clean checkout)
+     - routed, ECO, filled, GDS; whole sign-off, SIGNOFF PASS
+     - +65.3
+     - 0
+     - +24.3 / +8.5
+     - 0
+     - 0 router; 0 in the deck
+     - 58,200 / 66,432 (75,587 routed)
+     - 11,912.6
+     - grid_rework.rst
