@@ -934,7 +934,7 @@ and takes the trunk's delay as it is.
    :widths: 22 20 58
 
    * - Gate
-     - x, y (um)
+     - x, y from the core origin (um)
      - Planned arrival at SS
    * - ``u_gate_ingress``
      - 101.03, 32.94

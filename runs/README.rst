@@ -124,3 +124,14 @@ has a short record in this folder.
      - 58,200 / 66,432 (75,587 routed)
      - 11,912.6
      - grid_rework.rst
+   * - R6
+     - 1ae424f (work tree)
+     - as R5, lock and record compared; SIGNOFF PASS
+     - +65.3
+     - 0
+     - +24.3 / +8.5
+     - 0
+     - 0 router; 0 in the deck
+     - 58,200 / 66,432 (75,587 routed)
+     - 11,912.6
+     - grid_rework.rst

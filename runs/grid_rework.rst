@@ -152,3 +152,16 @@ netlist (16,867 bits) and the hand-off views with their check. The lock was
 not compared, because the clean checkout had no lock folder beside it. The
 deck ran on a sample of 114 windows, as it does for every block. The five
 surviving mutants are those of R4.
+
+R6: whole sign-off beside the lock
+----------------------------------
+
+The same ``make signoff`` in the work tree at commit 1ae424f, whose design
+files equal 25de6fb's, took 42.9 minutes beside a bench run of its own and
+compared the lock and the recorded figures as well::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS dlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals R5's, so the layout rebuilt exactly.

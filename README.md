@@ -21,11 +21,13 @@ Signed off: `make signoff` on a clean checkout of commit 25de6fb (run R5)
 rebuilt the block to GDS and ended with SIGNOFF PASS, and the project's own
 checks passed with it (clock report, floorplan and scan check, four-state
 reset check, scan shift through every chain of the final netlist, hand-off
-views). The checkout had no lock folder beside it, so that run left the lock
-comparison out (N/A); `signoff/pending` is empty. The RTL is frozen as of
-commit 3f175c3, its last change, and the outline, pins, gate sites and
-planned arrivals with it. Every figure below comes from run R5 unless the
-run column says otherwise.
+views). That checkout had no lock folder beside it, so the lock was not
+compared there; the same `make signoff` in the work tree at commit 1ae424f
+(run R6, the same design files) compared it and the recorded figures too,
+and ended with SIGNOFF PASS on identical figures. `signoff/pending` is
+empty. The RTL is frozen as of commit 3f175c3, its last change, and the
+outline, pins, gate sites and planned arrivals with it. Every figure below
+comes from run R5 unless the run column says otherwise.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -57,9 +59,7 @@ Closed: the specification, the reference model and its model checks, the RTL
 (frozen), the testbench with mutants and coverage, constraints for both
 modes, synthesis, floorplan, power grid, scan chains, clock trees, routing,
 the hold ECO, fill and GDS, the hand-off views (`make views`), and the whole
-sign-off. Open: a sign-off run that compares the lock as well (the next whole
-run in the work tree beside it), and the mutant survivors listed in the
-testbench's findings.
+sign-off. Open: the mutant survivors listed in the testbench's findings.
 
 ## Building and testing
 
