@@ -164,4 +164,5 @@ compared the lock and the recorded figures as well::
     PASS  record       16 of 16 items passed
     SIGNOFF PASS dlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every figure equals R5's, so the layout rebuilt exactly.
+Every figure but the RTL simulation's run time equals R5's, so the layout
+rebuilt exactly.
