@@ -135,3 +135,14 @@ has a short record in this folder.
      - 58,200 / 66,432 (75,587 routed)
      - 11,912.6
      - grid_rework.rst
+   * - R7
+     - this bench, on R6's netlists
+     - bench, coverage, mutants, gate simulation
+     - not timed
+     - not timed
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - bench_survivors.rst

@@ -27,7 +27,9 @@ compared there; the same `make signoff` in the work tree at commit 1ae424f
 and ended with SIGNOFF PASS on identical figures. `signoff/pending` is
 empty. The RTL is frozen as of commit 3f175c3, its last change, and the
 outline, pins, gate sites and planned arrivals with it. Every figure below
-comes from run R5 unless the run column says otherwise.
+comes from run R5 unless the run column says otherwise. Run R7 reran the
+testbench checks (bench, coverage, mutants, gate simulation) with the tests
+added for the surviving mutants, on R6's netlists.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -46,7 +48,7 @@ comes from run R5 unless the run column says otherwise.
 | LVS, routing, antennas | clean | LVS and routing pass, 0 router violations; the kit has no antenna rules | R5 |
 | throughput, `cycles_per_line` | at most 2.0 | 2.00 | R5 |
 | coverage | 90% of lines and branches | 98.7% lines, 98.7% branches | R5 |
-| mutants | 85% / 70% | 28 of 30 / 17 of 20 | R5 |
+| mutants | 85% / 70% | 28 of 30 / 18 of 20; four survivors listed in [tb/README.rst](tb/README.rst) | R7 |
 | power on the workload | | 167.2 mW at TT (149.4 mW in the macros) | R5 |
 | placed cells | about 50,000 (estimate) | 66,432 placed, 75,587 routed, 58,200 synthesized, `WQ_DEPTH` = 1 | R5 |
 
@@ -59,7 +61,8 @@ Closed: the specification, the reference model and its model checks, the RTL
 (frozen), the testbench with mutants and coverage, constraints for both
 modes, synthesis, floorplan, power grid, scan chains, clock trees, routing,
 the hold ECO, fill and GDS, the hand-off views (`make views`), and the whole
-sign-off. Open: the mutant survivors listed in the testbench's findings.
+sign-off. Open: four surviving mutants (26, 30, 105 and 106), listed with
+their reasons in [tb/README.rst](tb/README.rst) (run R7).
 
 ## Building and testing
 
