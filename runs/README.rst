@@ -136,7 +136,7 @@ has a short record in this folder.
      - 11,912.6
      - grid_rework.rst
    * - R7
-     - this bench, on R6's netlists
+     - f0acc41 (bench), on R6's netlists
      - bench, coverage, mutants, gate simulation
      - not timed
      - not timed
