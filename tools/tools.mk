@@ -17,6 +17,9 @@ EQCHECK_CMD = eqcheck
 EQCHECK_VERSION_CMD = eqcheck --version
 EQCHECK_JOB = $(TOOLS_DIR)/eqcheck/job.yaml
 EQCHECK_SCRIPT = $(TOOLS_DIR)/eqcheck/run.sh
+# The Makefile's equivalence stage takes these two
+EQUIV_JOB = $(EQCHECK_JOB)
+EQUIV_SCRIPT = $(EQCHECK_SCRIPT)
 
 # Simulation
 # Four-state, kit cells without their specify blocks. A run exits 1 on $error.
