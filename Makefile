@@ -55,7 +55,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan ci-flow ci model clean \
+.PHONY: all synth floorplan place equiv early check-floorplan ci-flow ci model clean \
   cts route eco final picture clock-report views signoff scan-sim xcheck
 
 all: ci-flow
@@ -93,12 +93,12 @@ place: floorplan
 	  cp $(REPORTS)/scan_chains.tsv $(BUILD)/place/ && \
 	  cat $(BUILD)/place/place_cells.txt $(BUILD)/place/place_timing.rpt)
 
-eqcheck: place
-	$(call stage,eqcheck,$(BUILD)/place/dlt.v $(SYNTH_INPUTS) $(EQCHECK_JOB) $(EQCHECK_SCRIPT),$(BUILD)/eqcheck/pass,\
-	  rm -rf $(BUILD)/eqcheck && \
+equiv: place
+	$(call stage,equiv,$(BUILD)/place/dlt.v $(SYNTH_INPUTS) $(EQUIV_JOB) $(EQUIV_SCRIPT),$(BUILD)/equiv/pass,\
+	  rm -rf $(BUILD)/equiv && \
 	  DLT_DESIGN_JSON=$(DESIGN_JSON) DLT_NETLIST=$(BUILD)/place/dlt.v DLT_HINTS=$(SYNTH_DIR)/hints \
-	  DLT_WORK=$(BUILD)/eqcheck DLT_THREADS=$(THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(EQCHECK_SCRIPT) && touch $(BUILD)/eqcheck/pass)
+	  DLT_WORK=$(BUILD)/equiv DLT_THREADS=$(THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(EQUIV_SCRIPT) && touch $(BUILD)/equiv/pass)
 
 early: place
 	signoff run signoff/dlt.toml --early $(BUILD)/place/dlt.def --out $(BUILD)/signoff/early -j $(THREADS)
@@ -225,7 +225,7 @@ signoff:
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/dlt.v SCAN_DIR=$(BUILD)/scan_final || status=1; \
 	exit $$status
 
-ci-flow: synth floorplan place eqcheck check-floorplan early
+ci-flow: synth floorplan place equiv check-floorplan early
 
 ci:
 	signoff run signoff/dlt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j $(THREADS)

@@ -110,7 +110,6 @@ R5: whole sign-off
     PASS  drc          3 of 3 items passed
           note: the deck ran on 114 of the die's 567 windows; --seed draws others
     PASS  mutants      2 of 2 items passed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS dlt: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
