@@ -925,9 +925,13 @@ Clock gate sites
 
 The gate cells are placed by the floorplan script, snapped to a site and a
 row. The planned arrival at each gate is the insertion target at SS less the
-latency of its region's subtree. The target is 345 ps, set by the banks gate,
-which is the farthest from the clock pin. The cfg gate runs on its own target
-and takes the trunk's delay as it is.
+latency of its region's routed subtree (runs R5 and R6: ingress 226 ps,
+crossbar 226, banks 206, read 181). The target is 330 ps, set by the banks
+gate, which is the farthest from the clock pin. The cfg gate runs on its own
+target and takes the trunk's delay as it is. The first plan aimed at 345 ps
+with the subtrees of the first trees, and it left the crossbar registers up
+to 359 ps after the pin in run R5, so the plan was refitted to the routed
+subtrees before it was frozen.
 
 .. list-table::
    :header-rows: 1
@@ -938,16 +942,16 @@ and takes the trunk's delay as it is.
      - Planned arrival at SS
    * - ``u_gate_ingress``
      - 101.03, 32.94
-     - 103 ps
+     - 104 ps
    * - ``u_gate_cmd``
      - 101.03, 35.10
-     - 103 ps
+     - 104 ps
    * - ``u_gate_xbar``
      - 129.55, 55.08
-     - 132 ps
+     - 104 ps
    * - ``u_gate_banks``
      - 129.55, 108.54
-     - 132 ps, in the centre pair's channel
+     - 124 ps, in the centre pair's channel
    * - ``u_gate_read``
      - 129.55, 187.38
      - 150 ps, with a delay buffer in the read subtree so that its macros

@@ -158,19 +158,19 @@ foreach row [$block getRows] {
 # Clock gate sites
 # The trunk runs east from clk_core at the band boundary, and every site lies
 # west of the keep-out. A planned arrival is the insertion target at SS less
-# the latency of the region's subtree, as the clock tree measured it (ingress
-# 242 ps, crossbar 213, banks 217, read 195). The target is 345 ps, which
-# leaves the banks gate, the farthest from the pin, no delay to add. The read
-# subtree holds a delay buffer, so that its macros can come 40 ps early.
+# the latency of the region's routed subtree (runs R5 and R6: ingress 226 ps,
+# crossbar 226, banks 206, read 181). The target is 330 ps, which leaves the
+# banks gate, the farthest from the pin, no delay to add. The read subtree
+# holds a delay buffer, so that its macros can come 40 ps early.
 # cfg runs on its own clock and target, so its gate takes the trunk as it
 # is. The command registers take their clock at the ingress site.
 set clock_pin_y [expr {$band_ly - 1.0}]
 set mid_x [expr {$core_lx + $core_width / 2}]
 set gate_sites [list \
-  ingress [expr {$core_lx + 0.39 * $core_width}] [expr {$core_ly + 33.0}] 103 \
-  cmd     [expr {$core_lx + 0.39 * $core_width}] [expr {$core_ly + 35.0}] 103 \
-  xbar    $mid_x [expr {$core_ly + 55.0}] 132 \
-  banks   $mid_x [expr {$band_ly + $ram_height}] 132 \
+  ingress [expr {$core_lx + 0.39 * $core_width}] [expr {$core_ly + 33.0}] 104 \
+  cmd     [expr {$core_lx + 0.39 * $core_width}] [expr {$core_ly + 35.0}] 104 \
+  xbar    $mid_x [expr {$core_ly + 55.0}] 104 \
+  banks   $mid_x [expr {$band_ly + $ram_height}] 124 \
   read    $mid_x [expr {$fifo_ly + 32.0}] 150 \
   cfg     [expr {$core_lx + 25.0}] [expr {$core_uy - 20.0}] 85]
 
