@@ -121,7 +121,7 @@ Scan
        have half a test period (5 ns).
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - Chains 0 to 14, 1,022 or 1,023 flops each on ``clk_core`` (cfg
-       flops included), in run R5.
+       flops included), in run R8.
    * - ``scan_in[15]``, ``scan_out[15]``
      - Chain 15, the 545 flops on ``clk_cmp``.
 
@@ -198,10 +198,10 @@ IR drop and power
 The IR-drop limit is 2% per rail for block and chip together, and the two
 drops add. The block's design target is 1% per rail, which leaves the other
 1% to the chip's grid from its bumps to the block's M7 straps. Fed over all
-of its M7 straps, the block drops 1.15% on VDD and 0.92% on VSS (run R5),
-so VDD leaves the chip 0.85% rather than 1%. The worst node is a macro clock
+of its M7 straps, the block drops 1.14% on VDD and 0.92% on VSS (run R8),
+so VDD leaves the chip 0.86% rather than 1%. The worst node is a macro clock
 buffer beside the response FIFO row, in the north band. On the workload the
-block draws 167.2 mW at TT, 149.4 mW of it in the macros (their Liberty
+block draws 167.3 mW at TT, 149.4 mW of it in the macros (their Liberty
 power and the specification's share), so the figures are estimates.
 
 Open items
@@ -210,7 +210,5 @@ Open items
 * All timing that involves the SRAM and register-file macros rests on their
   typical-only models and is an estimate, as do power and IR drop.
 * The block is larger than planned: 58,200 cells after synthesis, 66,432
-  placed and 75,587 routed (run R5), against 43,000 and about 50,000.
-* The latest core register (crossbar region) is clocked 359.2 ps after the
-  pin at SS, 9 ps past the insertion target, while the mean is 325.7 ps.
+  placed and 75,641 routed (run R8), against 43,000 and about 50,000.
 * In the shift-mode Liberty every arc is relative to ``clk_core``.

@@ -22,7 +22,7 @@ write is unswizzled back to its physical address and transposed into word
 order on the way into the buffer.
 
 The block is implemented flat in ASAP7 at 1.066 GHz, with 23 SRAM macros and
-66,432 placed cells in run R5 (the plan had about 50,000). Everything that
+66,432 placed cells in run R8 (the plan had about 50,000). Everything that
 is seen at its ports and registers is given in the interface specification.
 This document explains how the design carries it out, and derives the sizes,
 margins and floorplan.
@@ -601,7 +601,7 @@ Scan
 Scan is muxed-D. Scan flops replace plain flops after the floorplan, and the
 16 chains are stitched by location after global placement. Chains stay
 inside one clock domain, and none ends on a synchronizer's first stage. In
-run R5, chains 0 to 14 hold 1,022 or 1,023 flops each on ``clk_core``, cfg
+run R8, chains 0 to 14 hold 1,022 or 1,023 flops each on ``clk_core``, cfg
 included, and chain 15 holds the 545 flops on ``clk_cmp``. ``scan_en`` has a
 buffer tree of its own (1,102 buffers, at most 18 loads a net). In
 shift mode ``scan_en`` is 1 by case analysis, ``test`` runs at 100 MHz on
@@ -801,9 +801,9 @@ Power and IR drop
 The specification's limits take 4 mW for each 256x64 macro, 7 mW for each
 256x128 and 2 mW for each register file, 88 mW for the 23 macros. Over the
 core of 0.0516 mm2 that alone is about 1.7 W/mm2. On the workload run the
-block draws 167.2 mW at TT, of which 149.4 mW is in the macros (their
+block draws 167.3 mW at TT, of which 149.4 mW is in the macros (their
 Liberty power and the specification's share) and 6.1 mW in the clock
-network (run R5).
+network (run R8).
 
 The limit on static IR drop is 2% per rail. The chip's own grid will add its
 drop to ours at integration, so the block's design target is 1% per rail,
@@ -817,7 +817,7 @@ rule wants. Each register file of the response FIFO draws about 6 mW through
 8.36 um of width, so a macro grid lays M5 straps at 1.08 um over it, clear
 of its signal pins on the west edge. The M7 straps are the
 block's supply pins. No strap crosses the keep-out, so the straps on each
-side of it are placed to carry its share. Run R5 read 1.15% on VDD and
+side of it are placed to carry its share. Run R8 read 1.14% on VDD and
 0.92% on VSS, with the worst node at a macro clock buffer beside the FIFO
 row.
 

@@ -2,7 +2,8 @@ Runs
 ====
 
 The RTL is frozen as of commit 3f175c3, its last change, declared with run
-R5; the outline, pins, gate sites and planned arrivals are frozen with it.
+R5; the outline, pins and gate sites are frozen with it, and the planned
+arrivals as refitted before run R8.
 From here an RTL change needs a reason from a report, a review or a failing
 test, written in its commit, and coverage runs in CI.
 
@@ -146,3 +147,14 @@ has a short record in this folder.
      - 
      - 
      - bench_survivors.rst
+   * - R8
+     - 7a0711e (work tree)
+     - gate plan refitted; routed, ECO, GDS; whole sign-off with --record, SIGNOFF PASS
+     - +88.3
+     - 0
+     - +28.3 / +7.0
+     - 0
+     - 0 router; 0 in the deck
+     - 58,200 / 66,432 (75,641 routed)
+     - 11,937.5
+     - gate_plan_refit.rst

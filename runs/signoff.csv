@@ -1,15 +1,15 @@
 name,figure,value
 dlt,bench_cycles_per_line,2
-dlt,cell_area_um2,11912.6
+dlt,cell_area_um2,11937.5
 dlt,core_area_um2,51626.7
 dlt,die_area_um2,53625.4
 dlt,excepted_endpoints,731
 dlt,exceptions,13
-dlt,hold_slack_ns,0.008487
+dlt,hold_slack_ns,0.007018
 dlt,max_delays_ns,12.188
 dlt,period_ns,0.938
-dlt,power_mw,167.235
-dlt,setup_slack_ns,0.065276
+dlt,power_mw,167.255
+dlt,setup_slack_ns,0.088277
 dlt,synth_cells,58177
 dlt,timed_endpoints,72204
-dlt,wire_length_um,762523
+dlt,wire_length_um,761291
