@@ -171,11 +171,12 @@ final: eco
 	  cp $(RESULTS)/6_final.v $(BUILD)/final/dlt.v && cp $(RESULTS)/6_final.gds $(BUILD)/final/dlt.gds && \
 	  cp $(RESULTS)/6_final.sdc $(BUILD)/final/dlt.sdc)
 
-# Layout picture, drawn by openroad from the final DEF
+# Layout pictures from the final DEF, drawn with KLayout's Python module: the
+# floorplan that doc/layout.png shows and all routing, as in runs/layout_routed.png
 picture: final
-	QT_QPA_PLATFORM=offscreen DLT_DEF=$(BUILD)/final/dlt.def DLT_PICTURE=$(BUILD)/final/dlt.png \
-	  openroad -exit -no_splash -gui scripts/layout_picture.tcl > $(BUILD)/final/picture.log 2>&1 || \
-	  { tail -20 $(BUILD)/final/picture.log; exit 1; }
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py --def $(BUILD)/final/dlt.def \
+	  --out $(BUILD)/final/layout.png --routed $(BUILD)/final/layout_routed.png \
+	  > $(BUILD)/final/picture.log 2>&1 || { tail -20 $(BUILD)/final/picture.log; exit 1; }
 
 # Clock targets on the final layout: measured at each corner alone, then judged
 clock-report: final
