@@ -192,10 +192,15 @@ clock-report: final
 
 # Hand-off views of the final layout. Each mode and corner is timed in a
 # session of its own, and the layout views come from the first of them.
+# The delivered SDC files are resolved at sign-off's SS and FF corners with
+# its libraries and parasitics, so the last sign-off run must be of this
+# layout. openroad stands in for the router in those sessions, because the
+# port-budget helper picks the same reference registers as sign-off only there.
 VIEWS = $(BUILD)/views
+SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff/dlt
 
-views: final
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(BUILD)/reports
+views: final clock-report
+	rm -rf $(VIEWS) $(BUILD)/reports/delivered_sdc && mkdir -p $(VIEWS) $(BUILD)/reports/delivered_sdc
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner \
@@ -204,13 +209,26 @@ views: final
 	      > $(BUILD)/reports/views_$${mode}_$$corner.log 2>&1 || \
 	      { tail -20 $(BUILD)/reports/views_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
-	  cp constraints/$$mode.sdc $(VIEWS)/dlt_$$mode.sdc; \
+	  for corner in SS FF; do \
+	    facts=$(BUILD)/reports/delivered_sdc/$${mode}_$$corner.facts && \
+	    log=$(BUILD)/reports/delivered_sdc/$${mode}_$$corner.log && \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/delivered_sdc.tcl RUN_LOG_NAME_STEM=delivered_sdc_$${mode}_$$corner \
+	      OPENROAD_EXE=$$(command -v openroad) DLT_SDC_MODE=$$mode DLT_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc \
+	      DLT_SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/$$mode/$$corner DLT_DEF=$(BUILD)/final/dlt.def DLT_SDC_FACTS=$$facts \
+	      > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    python3 scripts/delivered_sdc.py --facts $$facts --out $(VIEWS)/dlt_$${mode}_$${corner,,}.sdc; \
+	  done; \
 	done
-	cp $(BUILD)/final/dlt.gds $(VIEWS)/
-	python3 scripts/open_keepout.py --lef $(VIEWS)/dlt.lef --def $(BUILD)/final/dlt.def --out $(VIEWS)/dlt.lef
-	python3 scripts/check_views.py --lef $(VIEWS)/dlt.lef --def $(BUILD)/final/dlt.def \
+	cp $(BUILD)/final/dlt.gds $(BUILD)/final/dlt.def $(BUILD)/place/scan_chains.tsv \
+	  $(BUILD)/reports/gate_arrivals.rst $(VIEWS)/
+	python3 scripts/open_keepout.py --lef $(VIEWS)/dlt.lef --def $(VIEWS)/dlt.def --out $(VIEWS)/dlt.lef
+	python3 scripts/check_views.py --lef $(VIEWS)/dlt.lef --def $(VIEWS)/dlt.def \
 	  --pair $(VIEWS)/dlt_func_slow.lib $(VIEWS)/dlt_func_fast.lib \
 	  --shift-pair $(VIEWS)/dlt_shift_slow.lib $(VIEWS)/dlt_shift_fast.lib
+	python3 scripts/check_delivered_sdc.py --netlist $(VIEWS)/dlt.v --signoff $(SIGNOFF_OUT) \
+	  --work $(BUILD)/reports/delivered_sdc --threads $(THREADS) \
+	  --sdc func SS $(VIEWS)/dlt_func_ss.sdc --sdc func FF $(VIEWS)/dlt_func_ff.sdc \
+	  --sdc shift SS $(VIEWS)/dlt_shift_ss.sdc --sdc shift FF $(VIEWS)/dlt_shift_ff.sdc
 
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command
 # and the project's own checks
@@ -220,7 +238,6 @@ signoff:
 	status=0; \
 	signoff run signoff/dlt.toml --out build/signoff/dlt -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) views || status=1; \
-	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/dlt.v SCAN_DIR=$(BUILD)/scan_final || status=1; \

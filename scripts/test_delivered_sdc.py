@@ -1,0 +1,160 @@
+"""The delivered SDC writer resolves reference pins, keeps the reasons of exceptions and refuses broken facts."""
+
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+PROJECT_SDC = """\
+# small functional mode, in ps and fF
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name core -period 500 [get_ports clk_core]
+
+# Drivers and loads
+# The views are written without drivers.
+if {![info exists ::env(DLT_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [get_ports data_out]
+
+# Data ports
+set outside [at_mean_arrival core]
+set_input_delay {*}$outside -max 200 [get_ports data_in]
+set_input_delay {*}$outside -min 0 [get_ports data_in]
+set_output_delay {*}$outside -max 150 [get_ports data_out]
+set_output_delay {*}$outside -min 0 [get_ports data_out]
+
+# Resets
+# The reset pin is asynchronous, so it has no hold check.
+set_false_path -hold -from [get_ports rst_n]
+"""
+
+TIMER_SDC = """\
+current_design dlt
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} [get_ports {clk_core}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} [get_ports {data_in}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} [get_ports {rst_n}]
+set_load -pin_load 5.000000 [get_ports {data_out}]
+set_input_delay 200.000000 -clock [get_clocks {core}] -max -add_delay [get_ports {data_in}]
+set_output_delay 150.000000 -clock [get_clocks {core}] -max -add_delay [get_ports {data_out}]
+"""
+
+CONFIG = """\
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "data_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.15]
+load_ff = 10
+"""
+
+
+def line_of(text):
+    return PROJECT_SDC.split("\n").index(text) + 1
+
+
+def facts_text(sdc, layout, reference=True, end=True):
+    port = "\t".join(["s=-clock", "s=core", "s=-reference_pin", "r=core"])
+    rows = [
+        "source\t%s" % sdc, "mode\tfunc", "corner\tSS", "layout\t%s" % layout,
+        "call\t%d\tcreate_clock\ts=-name\ts=core\ts=-period\ts=500\to=[get_ports clk_core]"
+        % line_of("create_clock -name core -period 500 [get_ports clk_core]"),
+        "call\t%d\tset_driving_cell\ts=-lib_cell\ts=BUFx4_ASAP7_75t_R\ts=-pin\ts=Y\to=[all_inputs]"
+        % line_of("  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]"),
+        "call\t%d\tset_load\ts=5\to=[get_ports data_out]" % line_of("set_load 5 [get_ports data_out]"),
+        "call\t%d\tset_input_delay\t%s\ts=-max\ts=200\to=[get_ports data_in]"
+        % (line_of("set_input_delay {*}$outside -max 200 [get_ports data_in]"), port),
+        "call\t%d\tset_input_delay\t%s\ts=-min\ts=0\to=[get_ports data_in]"
+        % (line_of("set_input_delay {*}$outside -min 0 [get_ports data_in]"), port),
+        "call\t%d\tset_output_delay\t%s\ts=-max\ts=150\to=[get_ports data_out]"
+        % (line_of("set_output_delay {*}$outside -max 150 [get_ports data_out]"), port),
+        "call\t%d\tset_output_delay\t%s\ts=-min\ts=0\to=[get_ports data_out]"
+        % (line_of("set_output_delay {*}$outside -min 0 [get_ports data_out]"), port),
+        "call\t%d\tset_false_path\ts=-hold\ts=-from\to=[get_ports rst_n]"
+        % line_of("set_false_path -hold -from [get_ports rst_n]"),
+    ]
+    if reference:
+        rows.append("reference\tcore\tu_reg/CLK\t100.250000\t120.500000")
+    rows += ["port\tclk_core\tinput\t1\t0", "port\tdata_in\tinput\t0\t0", "port\tdata_out\toutput\t0\t0",
+             "port\trst_n\tinput\t0\t0"]
+    if end:
+        rows.append("end")
+    return "\n".join(rows) + "\n"
+
+
+def run_writer(tmp_path, **options):
+    sdc = tmp_path / "small.sdc"
+    sdc.write_text(PROJECT_SDC)
+    layout = tmp_path / "dlt.def"
+    layout.write_text("DESIGN dlt ;\n")
+    facts = tmp_path / "small.facts"
+    facts.write_text(facts_text(str(sdc), str(layout), **options))
+    (tmp_path / "small.timer.sdc").write_text(TIMER_SDC)
+    config = tmp_path / "config.toml"
+    config.write_text(CONFIG)
+    out = tmp_path / "delivered.sdc"
+    command = [sys.executable, os.path.join(ROOT, "scripts", "delivered_sdc.py"), "--facts", str(facts),
+               "--config", str(config), "--out", str(out)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    text = out.read_text() if out.exists() else ""
+    return result, text
+
+
+def test_port_delays_count_from_the_clock_edge(tmp_path):
+    result, text = run_writer(tmp_path)
+    assert result.returncode == 0, result.stderr
+    assert "set_input_delay -clock core -max 320.5 [get_ports data_in]" in text
+    assert "set_input_delay -clock core -min 100.25 [get_ports data_in]" in text
+    assert "set_output_delay -clock core -max 29.5 [get_ports data_out]" in text
+    assert "set_output_delay -clock core -min -100.25 [get_ports data_out]" in text
+
+
+def test_file_stands_alone(tmp_path):
+    result, text = run_writer(tmp_path)
+    assert result.returncode == 0, result.stderr
+    lines = text.split("\n")
+    assert lines[0].startswith("# Generated by scripts/delivered_sdc.py")
+    assert "small.sdc" in lines[0] and "dlt.def" in lines[0] and "corner SS" in lines[0]
+    code = [line for line in lines if line and not line.startswith("#")]
+    assert not any(line.startswith("source") or "reference_pin" in line or "clock_tree_built" in line
+                   or "at_mean_arrival" in line or line.startswith("if") for line in code)
+    assert "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]" in code
+
+
+def test_exception_keeps_its_reason(tmp_path):
+    result, text = run_writer(tmp_path)
+    assert result.returncode == 0, result.stderr
+    assert "# The reset pin is asynchronous, so it has no hold check.\n" \
+           "set_false_path -hold -from [get_ports rst_n]\n" in text
+    assert "# Drivers and loads\nset_driving_cell" in text
+    assert "written without drivers" not in text
+
+
+def test_limits_without_a_setting_are_noted(tmp_path):
+    result, text = run_writer(tmp_path)
+    assert result.returncode == 0, result.stderr
+    assert "#   load of 5 fF on clk_core" in text
+    assert "set_load 5 [get_ports clk_core]" not in text
+
+
+def test_cut_off_facts_fail(tmp_path):
+    result, text = run_writer(tmp_path, end=False)
+    assert result.returncode == 1
+    assert "no end record" in result.stderr
+    assert text == ""
+
+
+def test_reference_without_arrival_fails(tmp_path):
+    result, text = run_writer(tmp_path, reference=False)
+    assert result.returncode == 1
+    assert "no arrival was measured for clock core" in result.stderr
+    assert text == ""
