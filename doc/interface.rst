@@ -519,7 +519,8 @@ Register map
      - RW
      - 0
      - [0] ``STORE_EN``. [1] ``FORCE_ON``, which keeps every regional clock
-       gate open and has no other effect at the ports.
+       gate open. Its only other effect at the ports is on a map write or
+       APPLY that races a DFI command (see the map-write rules below).
    * - 0x004
      - STATUS
      - RW1C
@@ -698,6 +699,19 @@ the younger write sets the bit, unless its lookup and its last SRAM read both
 fall before that first decode, in which case it returns the earlier valid
 line.
 
+The data of two writes on a and b reach a bank in the same core cycle when
+their first halves are in the same phase, or when one burst starts in phase 1
+and the other in the phase 0 that follows. The older write's word is then
+written first and the younger's after it. For two writes to one slot this is
+what leaves the younger's line in SRAM, so a read that finds the slot valid
+returns the younger's data and never the older's. When the bank's queue has
+room for only one of the two words, because a read beat holds its port, the
+younger's word is dropped and the older's is written. The younger's line then
+never becomes valid, and for two writes to one slot the slot stays not valid
+(the table above). The order is the same for any two of the writes that the
+subchannels hold in flight. ``STATUS.OVERFLOW`` is set whichever word is
+dropped, so only compute reads show the order.
+
 A WR and a WRP to one slot follow the same order. A WRP after a WR cancels
 it, so the slot stays not valid. A WR after a WRP is staged normally.
 
@@ -728,7 +742,9 @@ whose first half is on the pins in the 3 core cycles before a map write takes
 effect may be decoded with the old or the new map. Nothing is stored either
 way, but a probe sample or a data pairing can use either value, so the host
 keeps DFI idle while it changes ``WR_LAT``, the nibble tables or the lane
-tables.
+tables. The same command may also raise ``BUSY`` in time to refuse such a map
+write or APPLY with SLVERR, or not, and ``CTRL.FORCE_ON`` can change which
+of the two happens. Both answers are correct.
 
 Changing ``STORE_EN`` races with DFI in the same way. A WR decoded in the
 cycle that ``STORE_EN`` goes to 1 may or may not be staged. When it goes to
