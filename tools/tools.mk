@@ -38,3 +38,8 @@ PNR_SDC_FAULTS = STA-(0349|0363|0366|0471|0473)
 # Hold repair in the ECO stage mends only the endpoints that miss the margin;
 # by default the router's repair also pads ends that already meet it.
 PNR_HOLD_REPAIR_ARGS = -hold_missed_only
+
+# The router's last summary of gcell edges over their adjusted capacity, and
+# its wording for edges that all keep free tracks
+PNR_GRT_OVER_MESSAGE = GRT-9010
+PNR_GRT_TRACKS_FREE = all have free tracks
