@@ -127,7 +127,12 @@ cts: place
 	  cat $(BUILD)/cts/cts_timing.rpt $(BUILD)/cts/cts_shift_slow.rpt $(BUILD)/cts/cts_shift_fast.rpt)
 
 # Global route first. The congestion report after its last repair lists
-# every gcell still over, and detailed routing starts only when it is empty.
+# every gcell edge still over its adjusted capacity, and detailed routing
+# starts only when it is empty or the router reports free tracks on each of
+# them, so that no edge is over its real capacity. Near the keep-out's
+# corners one to three edges stayed a track over the adjusted capacity from
+# one clock tree to the next (runs T4, T8, T9), and the router left no
+# violations there (run T4).
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(BUILD)/route/dlt.def,\
 	  rm -rf $(BUILD)/route $(BUILD)/grt && mkdir -p $(BUILD)/route $(BUILD)/grt && \
@@ -137,7 +142,9 @@ route: cts
 	  touch $(REPORTS)/congestion_post_recover_power.rpt && \
 	  cp $(REPORTS)/congestion_post_recover_power.rpt $(BUILD)/grt/congestion.rpt && \
 	  overflow=$$(grep -c '^violation type' $(BUILD)/grt/congestion.rpt || true) && \
-	  echo "global route overflow: $$overflow gcells" && [ "$$overflow" = 0 ] && \
+	  echo "global route: $$overflow gcell edges over their adjusted capacity" && \
+	  { [ "$$overflow" = 0 ] || grep -E '$(PNR_GRT_OVER_MESSAGE)' $(LOGS)/5_1_grt.log | tail -1 | \
+	    grep -q '$(PNR_GRT_TRACKS_FREE)'; } && \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && $(ORFS) 5_route.odb.def && \
 	  cp $(RESULTS)/5_route.odb $(BUILD)/route/dlt.odb && cp $(RESULTS)/5_route.odb.def $(BUILD)/route/dlt.def && \
 	  cp $(RESULTS)/5_route.sdc $(BUILD)/route/dlt.sdc && \

@@ -122,7 +122,8 @@ lassign [dict get $sites cfg] cfg_x cfg_y
 set core_net [[$block findBTerm clk_core] getNet]
 set root [clock_buffer clock_trunk_root $core_net [expr {$core_lx + 1.0}] $spine_y]
 set west [clock_buffer clock_trunk_west $root $west_x $spine_y]
-set north [clock_buffer clock_trunk_north $west $centre_x [expr {$banks_y - 2.0}]]
+set centre [clock_buffer clock_trunk_centre $root $west_x $spine_y]
+set north [clock_buffer clock_trunk_north $centre $centre_x [expr {$banks_y - 2.0}]]
 set taps [dict create ingress $west cmd $west xbar $west banks $north read $north]
 dict set taps cfg [clock_buffer clock_trunk_cfg $root $cfg_x [expr {$cfg_y - 30.0}]]
 
@@ -260,7 +261,7 @@ utl::info FLW 932 "Building trees on [llength $tree_names] clock nets."
 # placement to the next, 30 ps apart, and the core skew with it.
 clock_tree_synthesis -clk_nets $tree_names \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf $clock_buffer \
-  -max_skew 40 -sink_clustering_size 64 -sink_clustering_max_diameter 60
+  -max_skew 40 -sink_clustering_size 64 -sink_clustering_max_diameter 60 -no_tree_balance
 estimate_parasitics -placement
 
 # Subtrees of the gates
@@ -270,6 +271,69 @@ foreach gate [dict keys $gates] {
   dict set region_registers $gate $registers
 }
 lassign [clock_sinks $free_net] free_registers
+
+# Late leaves
+# The leaf buffers whose registers arrive more than 6 ps after their tree's
+# mean take the next larger cell, and keep it where that brings them earlier.
+# It trims the tail that the tree builder leaves, by 2 to 5 ps.
+set leaf_upsize {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set trials {}
+foreach net $tree_nets {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach term [$current getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set below [[$inst findITerm Y] getNet]
+        lassign [clock_sinks $below] registers
+        if {[llength [lsearch -all -inline -regexp [lmap load [$below getITerms] {[[$load getInst] getMaster] getName}] {^(SDF|DFF|ICG)}]]} {
+          lappend leaves [list $inst $registers]
+        } else {
+          lappend pending $below
+        }
+      }
+    }
+  }
+  if {![llength $leaves]} {
+    continue
+  }
+  set all {}
+  foreach leaf $leaves {
+    lappend all {*}[lindex $leaf 1]
+  }
+  set mean [mean_arrival $all $corner]
+  foreach leaf $leaves {
+    lassign $leaf inst registers
+    set cell [[$inst getMaster] getName]
+    if {![dict exists $leaf_upsize $cell]} {
+      continue
+    }
+    set before [mean_arrival $registers $corner]
+    if {$before > $mean + 6.0} {
+      $inst swapMaster [$db findMaster [dict get $leaf_upsize $cell]]
+      lappend trials [list $inst $cell $registers $before]
+    }
+  }
+
+}
+estimate_parasitics -placement
+set kept 0
+foreach trial $trials {
+  lassign $trial inst cell registers before
+  if {[mean_arrival $registers $corner] >= $before} {
+    $inst swapMaster [$db findMaster $cell]
+  } else {
+    incr kept
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 947 "Late leaves: $kept of [llength $trials] larger."
 
 proc ::report_gates {title} {
   global gates plan region_registers corner
@@ -284,34 +348,119 @@ proc ::report_gates {title} {
 }
 report_gates "Gate arrivals after the tree, ps at SS"
 
-# Trunk delay to plan
-# A gate that the trunk reaches early gets delay buffers in front of it. One
-# adds about 30 ps at SS, and the last one goes in only if it brings the
-# pins nearer the target.
-proc ::pad_to {pins target name loads} {
-  global corner pad_buffer
-  set step 30.0
-  for {set round 0} {$round < 16} {incr round} {
-    estimate_parasitics -placement
-    set mean [mean_arrival $pins $corner]
-    if {$round > 0} {
-      set step [expr {max(10.0, $mean - $last)}]
-    }
-    if {$mean > $target - $step / 2} {
-      break
-    }
-    set last $mean
+# Delay to a target
+# Pad buffers go in front of the loads until the pins' mean arrival reaches
+# the target. The last pad takes the cell from the list that lands nearest,
+# or is taken out again if none comes nearer than without it. One pad adds
+# 18 to 30 ps at SS, by its cell and load.
+set pad_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc ::pin_term {name} {
+  set cut [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$cut - 1}]]]
+  return [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+}
+
+proc ::trim_to {pins target name loads {cells ""}} {
+  global corner pad_buffer pad_cells
+  if {$cells eq ""} {
+    set cells $pad_cells
+  }
+  set db [ord::get_db]
+  estimate_parasitics -placement
+  set mean [mean_arrival $pins $corner]
+  for {set count 0} {$mean < $target && $count < 16} {incr count} {
     insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins $loads] \
       -buffer_name ${name}_pad -net_name ${name}_pad_net
+    set pad [[net_driver [[pin_term [lindex $loads 0]] getNet]] getInst]
+    estimate_parasitics -placement
+    set padded [mean_arrival $pins $corner]
+    if {$padded <= $target} {
+      set mean $padded
+      continue
+    }
+    set best ""
+    set best_gap [expr {abs($mean - $target)}]
+    foreach cell $cells {
+      if {$cell eq "none"} {
+        continue
+      }
+      $pad swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      set trial [mean_arrival $pins $corner]
+      if {abs($trial - $target) < $best_gap} {
+        set best $cell
+        set best_gap [expr {abs($trial - $target)}]
+        set padded $trial
+      }
+    }
+    if {$best eq ""} {
+      set input [[$pad findITerm A] getNet]
+      set output [[$pad findITerm Y] getNet]
+      foreach term [$output getITerms] {
+        if {![$term isOutputSignal]} {
+          move_load $term $input
+        }
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      set mean [mean_arrival $pins $corner]
+    } else {
+      $pad swapMaster [$db findMaster $best]
+      estimate_parasitics -placement
+      set mean [mean_arrival $pins $corner]
+    }
+    break
   }
   return $mean
 }
 
-pad_to [list u_clock_control.u_gate_ingress.u_icg/CLK] [dict get $plan ingress] clock_ingress \
+# Trunk delay to plan
+# Each gate aims at a point inside the 10 ps that we allow around its plan.
+# Ingress, banks and read aim early, so that their latest registers stay
+# 15 ps under the 350 ps target. The placement estimate reads the gates 6 to
+# 10 ps later than extraction does (runs R8 and T4 to T10), and the aim
+# allows 9 ps for that.
+set gate_aim {cmd -7.0 ingress -7.0 xbar 0.0 banks -7.0 read -6.0 cfg -6.0}
+set estimate_bias 9.0
+proc ::aim {gate} {
+  global plan gate_aim estimate_bias
+  return [expr {[dict get $plan $gate] + [dict get $gate_aim $gate] + $estimate_bias}]
+}
+
+# The ingress and command gates have one pad chain, and the banks gate none.
+# Where a pad is too coarse, the trunk buffer in front takes the cell that
+# brings its gate nearest the aim: the west buffer for the ingress gate, the
+# north buffer for the banks gate.
+proc ::size_to {name pin target} {
+  global corner
+  set db [ord::get_db]
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setDoNotTouch 0
+  set best_gap 1e9
+  foreach cell {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+    $inst swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    set gap [expr {abs([clock_arrival $pin $corner] - $target)}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best $cell
+    }
+  }
+  $inst swapMaster [$db findMaster $best]
+  $inst setDoNotTouch 1
+  utl::info FLW 946 "$name is $best."
+}
+
+size_to clock_trunk_west u_clock_control.u_gate_ingress.u_icg/CLK [aim ingress]
+size_to clock_trunk_north u_clock_control.u_gate_banks.u_icg/CLK [aim banks]
+trim_to [list u_clock_control.u_gate_ingress.u_icg/CLK] [aim ingress] clock_ingress \
   {u_clock_control.u_gate_ingress.u_icg/CLK u_clock_control.u_gate_cmd.u_icg/CLK}
 foreach gate {xbar banks read cfg} {
   set pin [[dict get $gates $gate] getName]/CLK
-  pad_to [list $pin] [dict get $plan $gate] clock_$gate [list $pin]
+  trim_to [list $pin] [aim $gate] clock_$gate [list $pin]
 }
 
 # Command registers
@@ -329,7 +478,7 @@ foreach pin $dfi_registers {
 estimate_parasitics -placement
 set target [mean_arrival $dfi_data $corner]
 set cmd_net [[[dict get $gates cmd] findITerm GCLK] getNet]
-set mean [pad_to $cmd_registers $target clock_cmd [load_pins $cmd_net]]
+set mean [trim_to $cmd_registers $target clock_cmd [load_pins $cmd_net]]
 utl::info FLW 935 [format "Command registers at %.1f ps, other DFI registers at %.1f ps." $mean $target]
 
 # Free-running registers to the mean of the core domain
@@ -338,21 +487,23 @@ foreach gate {cmd ingress xbar banks read} {
   lappend core_registers {*}[dict get $region_registers $gate]
 }
 set target [mean_arrival $core_registers $corner]
-set mean [pad_to $free_registers $target clock_free [load_pins $free_net]]
+set mean [trim_to $free_registers $target clock_free [load_pins $free_net]]
 utl::info FLW 936 [format "Free-running registers at %.1f ps, core mean %.1f ps." $mean $target]
 
 # cfg and cmp trees to the core domain
 # In shift mode one test clock drives both clock pins, and registers of all
 # three domains exchange data and drive ports, so their trees must agree.
 # Early cmp and cfg trees failed hold in shift mode by up to 127 ps. The delay
-# goes behind the cfg gate and at the root of the cmp tree, and aims 10 ps
-# short of the core mean, because cmp has only that much left of its 350 ps.
+# goes behind the cfg gate and at the root of the cmp tree, and aims 20 ps
+# short of the core mean by the estimate. Aimed 10 ps short, the routed cmp
+# registers came 15 ps after the core mean (run T4), and cmp must stay 15 ps
+# inside its 350 ps.
 set core_mean $target
 set cfg_net_out [[[dict get $gates cfg] findITerm GCLK] getNet]
 set cmp_net [[$block findBTerm clk_cmp] getNet]
 foreach {tree net} [list cfg $cfg_net_out cmp $cmp_net] {
   set registers [lindex [clock_sinks $net] 0]
-  set mean [pad_to $registers [expr {$core_mean - 10.0}] clock_${tree}_tree [load_pins $net]]
+  set mean [trim_to $registers [expr {$core_mean - 20.0}] clock_${tree}_tree [load_pins $net]]
   utl::info FLW 943 [format "%s registers at %.1f ps." $tree $mean]
 }
 report_gates "Gate arrivals after the trunk delay, ps at SS"
@@ -381,7 +532,7 @@ foreach branch $branches {
     insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins $tree_loads] \
       -buffer_name ${name}_tree_pad -net_name ${name}_tree_pad_net
   }
-  pad_to $pins $target $name [list $name/A]
+  trim_to $pins $target $name [list $name/A]
   foreach pin $pins {
     set arrival [clock_arrival $pin $corner]
     lappend offsets [expr {$arrival - $target}]

@@ -4,5 +4,5 @@
 # routing than the stock quarter, and the lower ones 15%. Set at the
 # floorplan, these values let the placer pack the north band until its gcells
 # near the FIFO row were 21% over what detailed routing can fill.
-set_global_routing_layer_adjustment M2-M4 0.15
+set_global_routing_layer_adjustment M2-M4 0.12
 set_global_routing_layer_adjustment M5-M7 0.10
