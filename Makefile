@@ -56,7 +56,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan place equiv early check-floorplan ci-flow ci model clean \
-  cts route eco final picture clock-report views signoff scan-sim xcheck
+  cts route eco final picture clock-report clock-trees views signoff scan-sim xcheck
 
 all: ci-flow
 
@@ -196,6 +196,16 @@ clock-report: final
 	done
 	python3 scripts/clock_report.py --slow $(BUILD)/reports/clock_slow.json --fast $(BUILD)/reports/clock_fast.json \
 	  --plan $(BUILD)/floorplan/clock_gate_plan.tsv --gate-table $(BUILD)/reports/gate_arrivals.rst
+
+# Structure of the clock trees on the final layout, at SS: per tree and
+# level, the buffers and the registers that the level reaches
+clock-trees: final
+	mkdir -p $(BUILD)/reports
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_trees.tcl RUN_LOG_NAME_STEM=clock_trees \
+	  CORNERS=slow DLT_LAYOUT=$(BUILD)/final/dlt.odb DLT_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+	  DLT_TREES=$(BUILD)/reports/clock_trees.txt > $(BUILD)/reports/clock_trees.log 2>&1 || \
+	  { tail -20 $(BUILD)/reports/clock_trees.log; exit 1; }
+	cat $(BUILD)/reports/clock_trees.txt
 
 # Hand-off views of the final layout. Each mode and corner is timed in a
 # session of its own, and the layout views come from the first of them.
