@@ -11,5 +11,6 @@ of a DDR5 near-memory DIMM buffer, implemented flat in ASAP7 at 1.066 GHz.
   registers, the compute protocol, and the outcome wherever requests meet.
 * `Design review <design_review.rst>`_: the findings against the plan,
   their fixes and the tests that cover them.
-* `Integration notes <integration.rst>`_: clocks, resets, hand-off views and
-  open items for the chip team.
+* `Integration notes <integration.rst>`_: hand-off views, pins, power,
+  clocks, port budgets, resets, scan, and what the timing models leave out,
+  for the chip team.

@@ -2,85 +2,337 @@
 Integration notes
 =================
 
-The ``dlt`` block is a flat, routed ASAP7 block for one buffer die of a DDR5
-near-memory DIMM. It snoops the host's DFI writes, stages each line in a
-32 KB buffer and serves line reads to the compute cluster. These notes cover
-what the chip needs to place, clock, reset and time it. The ports and the
-behaviour at them are in the interface specification.
+The ``dlt`` block is a flat, routed ASAP7 block, placed once on each buffer
+die of the DDR5 near-memory DIMM. It snoops the host's DFI writes, stages
+each line in a 32 KB buffer and serves line reads to the compute cluster.
+The die is 263.412 x 203.58 um, with DFI on the south edge, the compute port
+on the north edge, AXI4-Lite and ``clk_core`` on the west edge and scan on
+the east edge. The behaviour at the ports is in the interface specification.
+
+Every figure below comes from run R8 (commit 7a0711e, SIGNOFF PASS) unless
+another source is named. Coordinates are in um from the die's south-west
+corner, and times are in ps.
+
+Hand-off views
+==============
+
+``make views`` writes the hand-off set into ``build/dlt/views/`` from the
+final layout and checks the Liberty files against the LEF and DEF, and the
+slow models against the fast ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - File
+     - Contents
+     - Read by
+   * - ``dlt.gds``
+     - The routed and filled block with the macro layouts merged
+     - GDS merge, chip DRC and LVS
+   * - ``dlt.lef``
+     - Abstract with the signal pins, the M7 supply straps as pins, and
+       obstructions over the whole die on M1 to M7 and the threshold-voltage
+       layers, except the keep-out
+     - Chip floorplan, placement and routing
+   * - ``dlt_func_slow.lib``, ``dlt_func_fast.lib``
+     - Timing models of the functional mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C)
+     - Chip timer and synthesis, with the block as a cell
+   * - ``dlt_shift_slow.lib``, ``dlt_shift_fast.lib``
+     - Timing models of the scan shift mode at SS and FF
+     - Chip timer in the shift mode
+   * - ``dlt.v``
+     - Gate-level netlist, macros as instances, without power pins, taps or
+       fillers
+     - Flat chip timing, gate-level simulation, ATPG
+   * - ``dlt.spef``
+     - Parasitics of the final layout. ASAP7 has one set of RC rules, so the
+       file serves every corner
+     - Flat chip timing with ``dlt.v``
+   * - ``dlt_func_ss.sdc``, ``dlt_func_ff.sdc``, ``dlt_shift_ss.sdc``,
+       ``dlt_shift_ff.sdc``
+     - The block's constraints per mode and corner, standalone. The port
+       delays are plain numbers, resolved against this layout's clock
+       arrival at that corner
+     - Any timer, for the block alone with ``dlt.v`` and ``dlt.spef``, and
+       as the source of the block's clocks and exceptions in flat chip
+       timing
+   * - ``gate_arrivals.rst``
+     - Planned against routed arrival at each clock gate, at SS and FF
+     - Chip clock review
+   * - ``scan_chains.tsv``
+     - Per chain the clock, the length and the first and last flop
+     - ATPG and the test program
+   * - ``dlt.def``
+     - The final layout, with exact pin and strap shapes
+     - Chip IR analysis with the block's grid, ECOs
+
+The delivered SDC files hold the layout's clock arrivals in their port
+delays, so they are valid for that layout only. ``make views`` resolves them
+at sign-off's SS and FF corners, then times ``dlt.v`` against each of them in
+a standalone timer with sign-off's libraries and parasitics of that corner,
+and fails when the worst setup or hold slack differs from sign-off's by more
+than 1 ps. These are the figures of run R8 that they are compared with.
+
+=======  ======  ==================  =================
+Mode     Corner  Worst setup (ps)    Worst hold (ps)
+=======  ======  ==================  =================
+func     SS      +88.3               +28.3
+func     FF      +294.7              +7.0
+shift    SS      +5876.8             +28.3
+shift    FF      +6076.9             +7.0
+=======  ======  ==================  =================
+
+Run R8's ``make views`` wrote the GDS, LEF, Liberty, netlist and SPEF. The
+delivered SDC files, their cross-check and the copies of the gate-arrival
+report, the chain table and the DEF were added to ``make views`` after it.
+
+Floorplan and pins
+==================
+
+The core is 259.092 x 199.26 um, 2.16 um inside the die on every side. The
+outline, the pins and the clock gate sites are frozen with the RTL.
+
+Pins by interface
+-----------------
+
+The positions below were read from the final DEF of run R8. Each position is
+the centre of the pin shape, which is 0.024 um wide and reaches 0.084 um
+into the die, so west pins are at x = 0.042, east pins at x = 263.370, south
+pins at y = 0.042 and north pins at y = 203.538.
+
+================================  =====  =====  =====  ===================
+Ports                             Edge   Layer  Pins   Range along the edge
+================================  =====  =====  =====  ===================
+``dfi_a_*``                       south  M5     194    x 43.596 to 129.228
+``dfi_b_*``                       south  M5     194    x 131.724 to 189.708
+``cmp_req_*``                     north  M5     34     x 52.908 to 69.132
+``cmp_rsp_*``                     north  M5     325    x 76.044 to 174.828
+``axi_*``                         west   M4     106    y 133.164 to 200.268
+``scan_en``, ``scan_in``,         east   M4     33     y 153.132 to 201.324
+``scan_out``
+================================  =====  =====  =====  ===================
+
+==============  ==========  =====  =====  ===================
+Pin             Direction   Edge   Layer  Position (x, y)
+==============  ==========  =====  =====  ===================
+``clk_core``    in          west   M4     (0.042, 67.596)
+``rst_core_n``  in          west   M4     (0.042, 65.580)
+``clk_cfg``     out         west   M4     (0.042, 174.444)
+``clk_cmp``     in          north  M5     (93.612, 203.538)
+``rst_cmp_n``   in          north  M5     (68.652, 203.538)
+``scan_en``     in          east   M4     (263.370, 153.132)
+==============  ==========  =====  =====  ===================
+
+``clk_cmp`` sits among the response pins and ``rst_cmp_n`` among the request
+pins. The scan pin positions are given under Scan.
+
+Keep-out and layers over the block
+----------------------------------
+
+The keep-out is 30 x 30 um with its south-west corner at (152.433, 34.042),
+so it spans x 152.433 to 182.433 and y 34.042 to 64.042. It is reserved for
+the chip's thermal sensor and process monitor, over the die's hot spot. The
+block has no cells and no wires on M1 to M7 inside it, supply straps
+included, and the LEF leaves it open on M1 to M7 and on the
+threshold-voltage layers, so the chip can place its cells there.
+
+The abstract closes M1 to M7 over the rest of the block. M8 and M9 are free
+over the whole block, which has no wire on them. The chip crosses the
+block on M8 and M9 and reaches the sensor by dropping a via stack into the
+keep-out.
+
+Power and IR drop
+=================
+
+The supply pins are the block's M7 straps, 24 for each net, 0.544 um wide at
+a 10.8 um pitch, running from y = 2.151 to 201.429. The three straps of each
+net that cross the keep-out have a gap from y = 33.970 to 64.114, so each
+net has 27 pin shapes.
+
+=======  =====  ===============================  ==========================
+Net      Layer  Strap centres, x                 Straps with the gap, x
+=======  =====  ===============================  ==========================
+``VDD``  M7     5.184 to 253.584, every 10.8     156.112, 166.912, 177.712
+``VSS``  M7     4.160 to 252.560, every 10.8     155.088, 165.888, 176.688
+=======  =====  ===============================  ==========================
+
+The chip feeds every strap along its length from its horizontal M8 straps
+through V7 vias. The block's IR analysis holds all 27 shapes of each net at
+the supply, so any drop along the straps belongs to the chip's share. On the
+testbench's workload run (one line every two core cycles) the block draws
+167.3 mW at TT (0.70 V, 25 C), about 239 mA, of which 149.4 mW is in the 23
+macros, 6.1 mW in the clock network and 3.0 mW leakage.
+
+The static IR-drop limit is 2% per rail for block and chip together, because
+the drops add. The block's design target is 1% per rail, leaving 1% to the
+chip's grid from its bumps to the M7 straps.
+
+=====  ============================  ==========================  ==================
+Rail   Limit, block and chip (mV)    Block, run R8               Left to the chip
+=====  ============================  ==========================  ==================
+VDD    2% (14.0)                     1.14% (8.01 mV)             0.86% (6.0 mV)
+VSS    2% (14.0)                     0.92% (6.47 mV)             1.08% (7.5 mV)
+=====  ============================  ==========================  ==================
+
+The worst ``VDD`` node is a macro clock buffer at (144.94, 183.33) beside the
+response FIFO row, and the worst ``VSS`` node one in the macro band at
+(73.66, 131.76).
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 14 62
+   :widths: 12 8 20 30 30
 
    * - Pin
-     - Edge
+     - Dir
      - Period
-     - Notes
+     - Arrival at its registers after the pin, SS (mean / latest)
+     - FF (mean / latest)
    * - ``clk_core``
-     - west
-     - 0.938 ns
-     - From the chip PLL. The pin sits near the height of the boundary
-       between the south band and the macro band. Insertion delay inside the
-       block at most 350 ps at SS.
+     - in
+     - 938 ps (1.066 GHz)
+     - 322.7 / 345.8 ps, DFI port registers 322.0
+     - 194.9 / 211.8 ps, DFI port registers 193.2
    * - ``clk_cmp``
-     - north
-     - 1.25 ns
-     - From the compute cluster's PLL, asynchronous to core. Insertion delay
-       at most 350 ps at SS.
+     - in
+     - 1250 ps (800 MHz), asynchronous to core
+     - 335.5 / 339.8 ps, compute port registers 335.3
+     - 194.1 / 197.3 ps, compute port registers 193.9
    * - ``clk_cfg``
-     - west
-     - 1.876 ns
-     - Output. The block's cfg clock, which is ``clk_core`` divided by two
-       with a gate. It is high in the first half of every second core cycle
-       (469 ps high), so only its rising edges carry timing. While the core
-       logic is held in reset the gate stays open and ``clk_cfg`` runs at
-       the core rate.
+     - out
+     - 1876 ps, high for 469 ps
+     - Pin 322.7 ps after the ``clk_core`` pin, AXI registers 311.4
+     - Pin 193.7 ps, AXI registers 185.7
 
-In shift mode the 100 MHz ``test`` clock drives both ``clk_core`` and
-``clk_cmp``, ``scan_en`` is 1, and every clock gate inside the block is
-open, ``clk_cfg`` included.
+The arrivals are midway between early and late, with extracted parasitics and
+a BUFx4_ASAP7_75t_R driving each clock pin. They were computed from run
+R8's clock measurement (``build/dlt/reports/clock_slow.json`` and
+``clock_fast.json``). The specification's targets are an insertion delay of
+at most 350 ps for core and cmp and 420 ps for cfg, with at most 80 ps of
+skew in each domain (core 36.8, cfg 21.4 and cmp 9.9 ps at SS).
 
-Timing AXI against ``clk_cfg``
-------------------------------
+The chip balances its own clock tree against these insertion delays. For
+example, a DFI PHY flop that should see the same core edge as the block's DFI
+registers must be clocked about 322 ps after the edge reaches ``clk_core`` at
+SS, and about 193 ps at FF. The Liberty models carry the insertion as
+clock-tree-path arcs on ``clk_core`` and ``clk_cmp``, which a clock-tree tool
+can take as the pin's sink delay. The input transition at each clock pin must
+stay within the models' tables (up to about 320 ps).
 
-The AXI port runs on the cfg clock, so the block forwards that clock. Clock
-the AXI manager from ``clk_cfg`` as it leaves the block, or from a clock
-with the same phase at the block's pins. The pin's arrival matches the mean
-arrival at the block's AXI registers within 30 ps at SS and FF, so the budget
-can be counted from the ``clk_cfg`` edge at the pin.
+``clk_cfg`` is ``clk_core`` divided by two with a clock gate, which passes
+every second ``clk_core`` pulse, so only its rising edges carry timing. It
+runs at the core rate while the core logic is in reset (see Resets) and
+carries the test clock undivided in the shift mode. It shares the core
+source, so the chip times its core and cfg logic as synchronous. The block
+forwards cfg so that the chip's AXI manager is clocked with the block's
+phase. The pin is taken from a cfg leaf that matches the mean arrival at the
+AXI registers within 30 ps (11.4 ps later at SS and 7.9 ps at FF, measured
+with 5 fF on the pin), so the AXI budgets count from the edge at the pin.
+Drive the manager's clock branch from one buffer next to the pin and keep it
+short, because its delay counts against those budgets.
+
+Port budgets
+============
+
+Each budget counts from the mean clock arrival at the interface's port
+registers, which stay within 20 ps of their mean at SS and FF (at most 8.2 ps
+in run R8). The constraints take the register nearest the domain's mean
+arrival as the reference, within 2 ps of the port registers' mean in run R8.
+AXI counts from the ``clk_cfg`` edge at the pin. The outside delay is the
+chip's share, and the block keeps the period less that and the setup
+uncertainty (3% of the period).
+
+Functional mode
+---------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 14 18 18 20
 
-   * - Direction
-     - What the chip must meet, from the rising edge of ``clk_cfg`` at the
-       block's pin
-   * - Into the block (``axi_*`` inputs)
-     - Valid at the pin no later than 750 ps after the edge. The inputs may
-       change right after the edge.
-   * - Out of the block (``axi_*`` outputs)
-     - Valid at the pin 1126 ps after the edge (1876 - 750), leaving the
-       chip 750 ps to the next edge. They do not change before the edge.
+   * - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+     - Block's share
+   * - ``dfi_a_*``, ``dfi_b_*``
+     - core
+     - 420 / 0
+     - (inputs only)
+     - 938 - 420 - 28 = 490
+   * - ``cmp_req_valid``, ``cmp_req_data``, ``cmp_rsp_ready`` in;
+       ``cmp_req_ready``, ``cmp_rsp_*`` out
+     - cmp
+     - 625 / 0
+     - 625 / 0
+     - 1250 - 625 - 38 = 587
+   * - ``axi_*``
+     - ``clk_cfg`` at the pin
+     - 750 / 0
+     - 750 / 0
+     - 1876 - 750 - 56 = 1070
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - core
+     - 469 / 0
+     - 469 / 0
+     - 938 - 469 - 28 = 441
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - cmp
+     - 625 / 0
+     - 625 / 0
+     - 1250 - 625 - 38 = 587
+   * - ``rst_core_n``, ``rst_cmp_n``
+     - asynchronous
+     - at most one period of the pin's own domain from the pin to its
+       synchronizer, with no hold check
+     -
+     -
+   * - ``scan_en``
+     - held at 0
+     -
+     -
+     -
 
-Allow 30 ps either way for the match between the pin and the registers.
-``clk_cfg`` is generated from ``clk_core`` and shares its source, so the
-chip can time paths between its core and cfg logic as synchronous.
+A min delay of 0 means that an input may change at the reference edge and
+that an output does not change before it. Hold uncertainty is 8 ps in every
+mode. Sign-off drove every input with a BUFx4_ASAP7_75t_R and loaded the
+compute outputs with 10 fF and the other outputs with 5 fF.
 
-The other ports are timed against their own clocks. DFI inputs have 420 ps
-of input delay on ``clk_core``, and the compute port has 625 ps of input and
-output delay on ``clk_cmp``. The block's budgets count from the mean clock
-arrival at its port registers, which stay within 20 ps of their mean at SS
-and FF.
+As an example, take the DFI inputs at SS. The block's DFI registers see the
+core edge about 322 ps after it reaches ``clk_core``, so DFI data must be
+valid at the block's pins by 322 + 420 = 742 ps after that edge, and must
+not change before 322 ps. At FF the same instants are 193 + 420 = 613 ps and
+193 ps.
+
+For AXI, counted from the rising edge of ``clk_cfg`` at the block's pin,
+the inputs must be valid within 750 ps, and the outputs are valid 1126 ps
+after the edge (1876 - 750). The manager's clock branch delay is part of its
+750 ps on the inputs. On the outputs it takes hold margin, because by the
+budget the outputs may change at the edge. In run R8's func models the
+earliest AXI output change (``axi_rdata[17]``, unloaded) comes 100 ps after
+the edge at the pin at SS and 48 ps at FF, so a manager clocked later than
+the pin must be timed with the models rather than with the budget.
+
+Shift mode
+----------
+
+The 10 ns test clock drives both clock pins, with 300 ps of setup
+uncertainty. Every functional and scan port gets a third of the period
+outside, 3333 / 0 ps each way, so the block's share is 10000 - 3333 - 300 =
+6367 ps. The budgets count from the mean arrival of the test clock at the
+registers (sign-off measured 327.3 ps at SS and 198.2 ps at FF). The reset
+pins are asynchronous with a bound of one test period, ``scan_en`` is held
+at 1, and ``clk_cfg`` carries the test clock.
 
 Resets
 ======
 
-Both resets are active low and asynchronous. Each is synchronized inside the
-block, on assertion and on release, and each can be used alone.
+Both resets are active low and asynchronous to the clocks. Each goes through
+a two-stage synchronizer in its own domain, on assertion and on release, and
+each can be asserted alone or with the other at any time.
 
 .. list-table::
    :header-rows: 1
@@ -90,125 +342,163 @@ block, on assertion and on release, and each can be used alone.
      - Minimum low time
      - Resets
    * - ``rst_core_n``
-     - 16 core cycles
-     - The core and cfg logic, that is the staging state, the valid bits,
-       the map tables, control and status. Stores come back disabled.
-       Requests in flight on the compute port are answered with status
-       aborted.
+     - 16 core cycles (15.0 ns)
+     - The core and cfg logic. Stores come back disabled, and requests in
+       flight on the compute port are answered with status aborted.
    * - ``rst_cmp_n``
-     - 8 cmp cycles
-     - The cmp side of the read port. Outstanding requests are dropped, so
-       the cluster should be reset with it. Writes are not affected.
+     - 8 cmp cycles (10.0 ns)
+     - The cmp side of the read port. Outstanding requests are discarded,
+       so the cluster is reset with it. Writes go on.
 
-The clocks must run while a reset is low, because the block is reset through
-its clock edges. The AXI manager must be reset by ``rst_core_n`` together
-with the block. A transaction in flight at a core reset is abandoned, and
-``clk_cfg`` runs at the core rate during the reset, at which the manager's
-paths are not timed.
+Both clocks must run while either reset is low, because the block resets
+through its clock edges. The minimum lengths also clear an unknown power-up
+state, which the four-state reset simulation checked (run R8). The lengths
+are derived in the block specification, section Resets, and the behaviour at
+each port is in the interface specification, section Resets.
+
+At power-up the chip runs the sequence below.
+
+#. Start ``clk_core`` and ``clk_cmp`` with both resets low.
+#. Hold ``rst_core_n`` low for at least 16 core cycles and ``rst_cmp_n`` for
+   at least 8 cmp cycles, then release them in either order.
+#. Release the AXI manager's reset at least 10 core cycles after
+   ``rst_core_n`` rises.
+#. After ``rst_core_n`` rises, the AXI ready outputs and ``cmp_req_ready``
+   return to 1 within 16 core cycles plus 4 cmp cycles. After ``rst_cmp_n``
+   rises, ``cmp_req_ready`` returns within 8 cmp cycles plus 8 core cycles.
+   The map is then written over AXI and stores are enabled.
+
+The third step is needed because ``clk_cfg`` runs at the core rate while the
+core logic is in reset, which ends at most nine core cycles after
+``rst_core_n`` rises, and the manager's paths are not timed at that rate.
+The core rate starts no earlier than eight core cycles after the pin falls,
+so a manager reset asserted with ``rst_core_n`` through at most two cfg
+stages is in place in time. A transaction in flight at a core reset is
+abandoned.
 
 Scan
 ====
 
+Scan is muxed-D with 16 chains, stitched by location after placement. Each
+chain stays inside one clock domain. The scan flops have only a QN output, so
+a chain of odd length inverts its data.
+
+=============  ==========  ===========  ========
+Chains         Clock       Flops each   Inverts
+=============  ==========  ===========  ========
+0 to 9         clk_core    1023         yes
+10 to 14       clk_core    1022         no
+15             clk_cmp     545          yes
+=============  ==========  ===========  ========
+
+Chains 0 to 14 hold the core flops, the cfg flops among them, and chain 15
+the cmp flops, 15,885 flops in all. ``scan_in[2]`` to ``scan_in[9]`` are at
+y = 200.076 to 201.324 and the other scan pins at y = 153.132 to 160.428, and
+the DEF gives each one. The chain table names each chain's first and last
+flop, and ATPG traces the order through the netlist from each ``scan_in``.
+
+The shift protocol is as follows.
+
+#. Hold both resets high and every functional input steady.
+#. Change ``scan_en`` at least 5 ns before the next test clock edge. Inside
+   the block it reaches its last clock gate 1.33 ns after the pin at SS, so
+   the chip's path to the pin may take the rest.
+#. Drive the 100 MHz test clock on ``clk_core`` and ``clk_cmp`` from one
+   source, with equal arrival at the two pins. With ``scan_en`` at 1 the
+   test enable opens every clock gate, the cfg divide gate included, so every
+   flop and ``clk_cfg`` see the test clock undivided.
+#. Make each ``scan_in`` bit valid within 3333 ps after the edge at the
+   registers, and sample ``scan_out`` no later than 3333 ps before the next
+   edge. A bit reaches ``scan_out`` after as many edges as its chain has
+   flops.
+
+The scan shift simulation of the final netlist ran this way and moved
+16,867 bits through every chain without error (run R8). The 1.33 ns was
+computed with OpenSTA from run R8's ``dlt.v`` and ``dlt.spef`` at SS, with
+5% derates and a BUFx4_ASAP7_75t_R on the pin.
+
+Only shift is a signed-off mode. A capture pulse with ``scan_en`` at 0 is
+covered inside each domain by the functional mode's hold checks, which do
+not depend on the period. Paths between core and cmp have no hold check in
+either mode, and one test clock on both pins makes them synchronous, so ATPG
+should mask the capture into the read side (``u_read``) and the core flush
+synchronizer (``u_clock_control.u_core_flush_to_cmp``).
+
+What the timing models leave out
+================================
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 40 60
 
-   * - Port
-     - Use
-   * - ``scan_en``
-     - 0 in functional mode and 1 in shift mode, where it also opens every
-       clock gate. It changes only between shift and capture, and its paths
-       have half a test period (5 ns).
-   * - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - Chains 0 to 14, 1,022 or 1,023 flops each on ``clk_core`` (cfg
-       flops included), in run R8.
-   * - ``scan_in[15]``, ``scan_out[15]``
-     - Chain 15, the 545 flops on ``clk_cmp``.
+   * - Left out of the Liberty models
+     - What the chip does
+   * - The cfg divide. ``clk_cfg`` is a plain arc from ``clk_core``, to
+       which every AXI arc is related.
+     - Declares cfg on the block's ``clk_cfg`` pin and gives the AXI pins a
+       multicycle of two (example below).
+   * - Exceptions given with ``-through`` or ``-to``: the bounds between
+       core and cmp (func) and the hold exception into the read side (shift).
+     - Declares core and cmp asynchronous. No such exception lies on a port
+       arc, since every func arc of run R8's models is related to its own
+       interface's clock. Flat timing with the delivered SDC keeps them.
+   * - The second shift clock. One test clock enters both pins, so every
+       shift arc is related to ``clk_core`` and ``clk_cmp`` has none.
+     - Drives both pins from one test clock with equal arrival, and times
+       any skew between them flat with the delivered shift SDC.
+   * - ``scan_en``, constant in both modes and without arcs.
+     - Times it as a static signal settled within 5 ns (see Scan).
+   * - Hold on the reset pins, which have setup arcs only.
+     - Nothing, the resets being asynchronous.
+   * - Other corners and drivers. Each file was written with only its corner
+       loaded and without drivers on the ports. There is no TT model.
+     - Applies its own drivers and loads within the tables (input transitions
+       up to about 320 ps, output loads up to 92.16 fF).
 
-In shift mode the tester drives the 100 MHz ``test`` clock on both
-``clk_core`` and ``clk_cmp``, with a third of the period outside for every
-port. The scan ports are also constrained in functional mode, where the core
-chains have half a core period outside and chain 15 half a cmp period.
-The order of each chain is in the chain table that placement writes.
+In the example the instance ``u_dlt`` takes ``clk_core`` from the chip clock
+``core`` on the chip port ``clk_core``. Without the multicycles the timer
+gives the AXI paths one core period instead of one cfg period. We checked
+this on the func SS model in a small wrapper with OpenSTA, where setup then
+counts a whole cfg period and hold stays at the same edge. The generated
+clock takes the chip's clock source, because with the block pin as its
+source the timer did not finish.
 
-Hand-off views
-==============
+.. code-block:: tcl
 
-``make views`` builds the views from the final layout into
-``build/dlt/views/`` and checks them (``scripts/check_views.py``). Each
-Liberty file is written in a session with only its corner loaded, from the
-constraints without drivers on the ports (``DLT_VIEWS`` skips them), because
-the timing model would count the clock port's driver into every arc.
+   create_generated_clock -name dlt_cfg -source [get_ports clk_core] \
+     -edges {1 2 5} [get_pins u_dlt/clk_cfg]
+   set_propagated_clock [get_clocks dlt_cfg]
+   set_clock_groups -asynchronous -group {core dlt_cfg} -group cmp
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
+   set axi_inputs [get_pins -of_objects [get_cells u_dlt] -filter "direction == input && name =~ axi_*"]
+   set axi_outputs [get_pins -of_objects [get_cells u_dlt] -filter "direction == output && name =~ axi_*"]
+   set_multicycle_path -setup 2 -end -from [get_clocks dlt_cfg] -to $axi_inputs
+   set_multicycle_path -hold 1 -end -from [get_clocks dlt_cfg] -to $axi_inputs
+   set_multicycle_path -setup 2 -start -through $axi_outputs -to [get_clocks dlt_cfg]
+   set_multicycle_path -hold 1 -start -through $axi_outputs -to [get_clocks dlt_cfg]
 
-   * - View
-     - Contents
-   * - ``dlt.gds``
-     - The routed block with the macro layouts merged.
-   * - ``dlt.lef``
-     - Abstract with the pins, the M7 supply straps as pins, and
-       obstructions over the whole die on M1 to M7 except the keep-out.
-   * - ``dlt_func_slow.lib``, ``dlt_func_fast.lib``
-     - Timing models of the functional mode at SS and FF. Arcs are
-       relative to ``clk_core`` and ``clk_cmp``, and ``clk_cfg`` is an
-       output with an arc from ``clk_core``.
-   * - ``dlt_shift_slow.lib``, ``dlt_shift_fast.lib``
-     - Timing models of the shift mode. The tester drives one test clock
-       into both clock pins, so every arc is relative to ``clk_core``, and
-       ``clk_cmp`` has no arc of its own. Drive both pins from the same test
-       clock with equal arrival at the block's pins.
-   * - ``dlt.spef``
-     - Parasitics extracted from the final layout. ASAP7 has one set of RC
-       rules, so the one file serves every corner.
-   * - ``dlt.v``
-     - Gate-level netlist of the routed block, without power pins, taps or
-       fillers, macros as instances.
-   * - ``dlt_func.sdc``, ``dlt_shift.sdc``
-     - The block's constraints for both modes, as sign-off reads them. They
-       source the sign-off command's port-budget helper and expect
-       ``::clock_tree_built`` at 1.
+In the shift mode ``clk_cfg`` is undivided and the shift models need none of
+these lines. For flat timing the chip takes the block's generated clocks,
+macro derates, case analysis and exceptions from the delivered SDC of the
+mode and corner, with the instance path in front of each object, and leaves
+out its port delays, drivers and loads, which the real connections replace.
 
-The final DEF, the scan chain table (placement's ``scan_chains.tsv``) and
-the gate-arrival report (``make clock-report``) come with them. The timing
-models leave out the paths of exceptions given with ``-through`` or ``-to``,
-which makes them slightly tight.
+Figures that rest on the macro models
+=====================================
 
-Floorplan and keep-out
-======================
-
-The die is 263.412 x 203.58 um, with a core of 259.092 x 199.26 um (1.300:1)
-and 2.16 um on every side. The outline, pin positions, gate sites and their
-planned arrivals are frozen with the RTL. The block keeps a
-30 x 30 um area free of cells and wires on M1 to M7 for the chip's thermal
-sensor and process monitor. Its south-west corner is 152.43 um from the die's
-west edge and 34.04 um from its south edge (58% of the core width and 16% of
-the core height). The DFI pins are on the south edge and the compute pins,
-``clk_cmp`` and ``rst_cmp_n`` on the north edge, all on M5. AXI,
-``clk_cfg``, ``clk_core`` and ``rst_core_n`` are on the west edge and scan on
-the east edge, all on M4. The block specification gives their positions. The supply pins are the block's M7 straps. The block uses
-M1 to M7 only, so the chip reaches the sensor in the keep-out, and crosses
-the block, on M8 and M9.
-
-IR drop and power
-=================
-
-The IR-drop limit is 2% per rail for block and chip together, and the two
-drops add. The block's design target is 1% per rail, which leaves the other
-1% to the chip's grid from its bumps to the block's M7 straps. Fed over all
-of its M7 straps, the block drops 1.14% on VDD and 0.92% on VSS (run R8),
-so VDD leaves the chip 0.86% rather than 1%. The worst node is a macro clock
-buffer beside the response FIFO row, in the north band. On the workload the
-block draws 167.3 mW at TT, 149.4 mW of it in the macros (their Liberty
-power and the specification's share), so the figures are estimates.
+The 16 fakeram_256x64, 2 fakeram_256x128 and 5 fakeregfile_64x64 macros
+have typical-only models, so every timing, power and IR-drop figure that
+involves them is an estimate, and sign-off doubles the derate on their own
+delays (0.90 early, 1.10 late). This covers the worst functional setup path
+(+88.3 ps at SS, from ``cmp_rsp_ready`` into a response FIFO register file,
+so the models' arc on that pin is an estimate), the worst hold path (+7.0 ps
+at FF, into a bank macro), the 149.4 mW of macro power, which comes from
+their Liberty power and the specification's share, and the IR drop computed
+from it.
 
 Open items
 ==========
 
-* All timing that involves the SRAM and register-file macros rests on their
-  typical-only models and is an estimate, as do power and IR drop.
-* The block is larger than planned: 58,200 cells after synthesis, 66,432
-  placed and 75,641 routed (run R8), against 43,000 and about 50,000.
-* In the shift-mode Liberty every arc is relative to ``clk_core``.
+* ``VDD`` drops 1.14% in the block, above its own 1% target, so the chip has
+  0.86% of the 2% limit on ``VDD`` rather than 1%.
+* Scan capture is not a signed-off mode (see Scan).
