@@ -188,7 +188,14 @@ dict for {root_name terms} $branch_terms {
   lassign [term_xy [expr {$driver ne "" ? $driver : [lindex $terms 0]}]] x y
   set name clock_macros_[llength $branches]
   set net [clock_buffer $name "" [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  build_branch $name $net $terms {130.0 50.0}
+  # Macros within 130 um of each other, as in the FIFO row, skip that level.
+  # There it was one buffer driving one buffer, and the read macros came so
+  # late that their registers had to wait for them (runs T12 and T13).
+  set spans {130.0 50.0}
+  if {[llength [split_group $terms 130.0]] == 1} {
+    set spans {50.0}
+  }
+  build_branch $name $net $terms $spans
   lappend branches [list $name $root $terms]
 }
 
@@ -273,9 +280,10 @@ foreach gate [dict keys $gates] {
 lassign [clock_sinks $free_net] free_registers
 
 # Late leaves
-# The leaf buffers whose registers arrive more than 6 ps after their tree's
+# The leaf buffers whose registers arrive more than 3 ps after their tree's
 # mean take the next larger cell, and keep it where that brings them earlier.
-# It trims the tail that the tree builder leaves, by 2 to 5 ps.
+# It trims the tail that the tree builder leaves, by 2 to 5 ps. From 6 ps on,
+# the banks tree kept registers 10 ps after its mean (runs T13 to T15).
 set leaf_upsize {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set trials {}
@@ -315,7 +323,7 @@ foreach net $tree_nets {
       continue
     }
     set before [mean_arrival $registers $corner]
-    if {$before > $mean + 6.0} {
+    if {$before > $mean + 3.0} {
       $inst swapMaster [$db findMaster [dict get $leaf_upsize $cell]]
       lappend trials [list $inst $cell $registers $before]
     }
@@ -422,8 +430,12 @@ proc ::trim_to {pins target name loads {cells ""}} {
 # Ingress, banks and read aim early, so that their latest registers stay
 # 15 ps under the 350 ps target. The placement estimate reads the gates 6 to
 # 10 ps later than extraction does (runs R8 and T4 to T10), and the aim
-# allows 9 ps for that.
-set gate_aim {cmd -7.0 ingress -7.0 xbar 0.0 banks -7.0 read -6.0 cfg -6.0}
+# allows 9 ps for that. The ingress and command gates still routed 2 to 3 ps
+# late of their aim (R9, T12), so they aim at 9 ps early. The banks gate aims
+# at 8 ps early, since its registers lie deepest below their gate. Its north
+# buffer has two sizes near the aim, 4 ps apart, and at 6 ps it took the later
+# one and its registers came 15 ps over the 335 ps (run T14).
+set gate_aim {cmd -9.0 ingress -9.0 xbar 0.0 banks -8.0 read -6.0 cfg -6.0}
 set estimate_bias 9.0
 proc ::aim {gate} {
   global plan gate_aim estimate_bias
@@ -514,7 +526,14 @@ report_gates "Gate arrivals after the trunk delay, ps at SS"
 # macros' 50 ps hold needs fewer buffers. Where the branch is too slow for
 # that, as behind the read gate, the register tree of that gate is delayed
 # instead, and its planned gate arrival allows for it.
+# Where the macros come within 25 ps of the registers, the register tree is
+# trimmed to them with the same pad cells as the trunk. Whole pads of one
+# cell left the read macros up to 15 ps late of their aim, and routed 16 ps
+# before the registers (run T12), outside the 20 to 60 ps that we allow.
+# The estimate put the register-file macros 9 to 12 ps early of their routed
+# offset (runs T12 to T14), so their aim allows 5 ps for that.
 set macro_early 40.0
+set macro_late 25.0
 set report [open $::env(REPORTS_DIR)/cts_macros.rpt w]
 set offsets {}
 foreach branch $branches {
@@ -523,15 +542,16 @@ foreach branch $branches {
   set registers [lindex [clock_sinks $root] 0]
   set pins [lmap term $terms {term_name $term}]
   set tree_loads [lsearch -all -inline -not [load_pins $root] $name/A]
-  for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set target [expr {[mean_arrival $registers $corner] - $macro_early}]
-    if {[mean_arrival $pins $corner] < $target + 15.0} {
-      break
-    }
-    insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins $tree_loads] \
-      -buffer_name ${name}_tree_pad -net_name ${name}_tree_pad_net
+  set early $macro_early
+  if {[[[[lindex $terms 0] getInst] getMaster] getName] eq "fakeregfile_64x64"} {
+    set early [expr {$macro_early + 5.0}]
   }
+  estimate_parasitics -placement
+  set macro_mean [mean_arrival $pins $corner]
+  if {[mean_arrival $registers $corner] < $macro_mean + $macro_late} {
+    trim_to $registers [expr {$macro_mean + $early}] ${name}_tree $tree_loads
+  }
+  set target [expr {[mean_arrival $registers $corner] - $early}]
   trim_to $pins $target $name [list $name/A]
   foreach pin $pins {
     set arrival [clock_arrival $pin $corner]

@@ -6,7 +6,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set started [clock seconds]
 set mode $::env(DLT_MODE)
 set corner $::env(CORNERS)
-set margin [expr {[env_var_exists_and_non_empty DLT_HOLD_MARGIN] ? $::env(DLT_HOLD_MARGIN) : 10}]
+# Sign-off's extraction read hold into the SRAM data pins 3.7 ps under this
+# session's (run R9: 6.3 against 10.0 ps), so the repair aims at 14 ps.
+set margin [expr {[env_var_exists_and_non_empty DLT_HOLD_MARGIN] ? $::env(DLT_HOLD_MARGIN) : 14}]
 set project [file normalize [file join [file dirname [info script]] ..]]
 set stem $::env(REPORTS_DIR)/eco_${mode}_${corner}
 set output $::env(RESULTS_DIR)/5_4_eco_${mode}_${corner}.odb
