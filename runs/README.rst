@@ -158,3 +158,47 @@ has a short record in this folder.
      - 58,200 / 66,432 (75,641 routed)
      - 11,937.5
      - gate_plan_refit.rst
+   * - R9
+     - 9907108 (clean checkout, twice)
+     - clock trunk trimmed to aims; routed, ECO, GDS; whole sign-off with --record, SIGNOFF PASS
+     - +78.7
+     - 0
+     - +24.1 / +6.3
+     - 0
+     - 0 router; 0 in the deck
+     - 58,177 / 77,996 placed and routed
+     - 12,116
+     - clock_margins.rst
+   * - T12
+     - 9907108, placement density 0.62
+     - routed, ECO, GDS; clock report (our second layout)
+     - +49.9 (repair stage, SS)
+     - 
+     - +24.3 / +10.0 (repair stage)
+     - 0
+     - 0 router
+     - 
+     - 
+     - clock_margins.rst
+   * - T13 to T16
+     - work tree toward e22369b, on both layouts
+     - routed, ECO, GDS; clock report
+     - +53.1 to +75.7 (repair stage, SS)
+     - 
+     - +26.4 to +30.6 / +14.0 to +14.1 (repair stage; T14 not kept)
+     - 0
+     - 0 router
+     - 
+     - 
+     - clock_margins.rst
+   * - R10
+     - e22369b (clean checkout)
+     - clock nets on M4 to M7, hold repair to 14 ps; routed, ECO, GDS; whole sign-off with --record, SIGNOFF PASS; release run
+     - +64.1
+     - 0
+     - +30.2 / +11.9
+     - 0
+     - 0 router; 0 in the deck
+     - 58,177 / 80,083 placed and routed
+     - 12,253.1
+     - r10_closing.rst
