@@ -193,7 +193,7 @@ has a short record in this folder.
      - clock_margins.rst
    * - R10
      - e22369b (clean checkout)
-     - clock nets on M4 to M7, hold repair to 14 ps; routed, ECO, GDS; whole sign-off with --record, SIGNOFF PASS; release run
+     - clock nets on M4 to M7, hold repair to 14 ps; routed, ECO, GDS; whole sign-off with --record, SIGNOFF PASS; release run SIGNOFF PASS (v1.0)
      - +64.1
      - 0
      - +30.2 / +11.9

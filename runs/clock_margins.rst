@@ -229,10 +229,19 @@ registers' mean.
      - 51.4
      - -37.0 to -26.8
      - 14.1
+   * - R10
+     - e22369b, A (clean checkout)
+     - -9.0 to -7.1
+     - 334.5 (ingress)
+     - 316.3 / 306.1
+     - 72.7
+     - -33.8 to -23.3
+     - 14.0 (+11.9 sign-off)
 
 T16 is the work-tree build of e22369b. The commit only drops some unused
-RVT candidates for the trunk buffers, which no run picked. R10 is the clean
-checkout of that commit on layout A.
+RVT candidates for the trunk buffers, which no run picked. R10, the clean
+checkout of that commit on layout A, gave every clock figure of T16 on that
+layout to the 0.1 ps, and sign-off timed hold at FF at +11.9 ps.
 
 Trees before and after
 ----------------------

@@ -8,7 +8,11 @@ and 2 check banks (32 KB). A compute cluster on its own 800 MHz clock reads
 lines back by physical address through two-clock FIFOs. It is implemented flat
 in ASAP7 at 1.066 GHz with 23 SRAM macros.
 
-![routed layout, run R8](doc/layout.png)
+![floorplan of the routed block, run R10: macros labelled, keep-out, regional gate sites and clock trunk](doc/layout.png)
+
+The picture is drawn by `scripts/layout_picture.py` (`make picture`) from the
+final DEF of run R10, with the standard-cell routing left out; the routed view
+is in [runs/layout_routed.png](runs/layout_routed.png).
 
 The specification is in [doc/](doc/index.rst): [doc/specification.rst](doc/specification.rst)
 (the design, floorplan, clocks, resets and budgets), [doc/interface.rst](doc/interface.rst)
@@ -17,36 +21,38 @@ and [doc/integration.rst](doc/integration.rst). Runs and their records are in [r
 
 ## Status
 
-Signed off: `make signoff SIGNOFF_FLAGS=--record` in the work tree at commit
-7a0711e (run R8) rebuilt the block to GDS, compared the lock, and ended with
-SIGNOFF PASS; the project's own checks passed with it (clock report,
-floorplan and scan check, four-state reset check, scan shift through every
-chain of the final netlist, hand-off views). `signoff/pending` is empty and
-`runs/signoff.csv` holds R8's figures. A clean checkout of 25de6fb, before the
-gate plan was refitted, had passed the same way (run R5). The RTL is frozen as
-of commit 3f175c3, its last change, and the outline, pins, gate sites and
-planned arrivals with it. Every figure below comes from run R8.
+Signed off: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+e22369b (run R10) rebuilt the block to GDS, compared the lock, and ended with
+SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+record not applicable). The project's own checks passed in the same run: the
+clock report, the floorplan and scan check, the four-state reset check, scan
+shift through all 16 chains of the final netlist (16,867 bits), and the
+hand-off views with the delivered SDC cross-check. `signoff/pending` is empty
+and `runs/signoff.csv` holds R10's figures. The RTL is frozen as of commit
+3f175c3, and the outline, pins, gate sites and planned arrivals with it.
+Every figure below comes from run R10 ([record](runs/r10_closing.rst)).
 
 | target (the specification's) | limit | measured |
 |---|---|---|
-| core clock, setup at SS/TT/FF with OCV | 0.938 ns | met in both modes, worst setup slack +88.3 ps (func, SS) |
-| hold, every mode and corner | 8 ps uncertainty | met, worst +7.0 ps (func and shift, FF) |
-| insertion delay core / cmp / cfg | 350 / 350 / 420 ps | 322.7 / 335.5 / 313.2 ps mean at SS; latest 345.8 / 339.8 / 331.7 ps |
-| register skew per domain | 80 ps | core 36.8, cfg 21.4, cmp 9.9 ps |
-| routed arrival at each regional gate | within 25 ps of plan | 16.0 ps early to 4.1 ps late ([table](runs/r8_gate_arrivals.rst)) |
-| port registers near their mean, SS / FF | 20 ps | dfi 8.2 / 3.2, cmp 5.4 / 4.6, axi 1.0 / 1.1 ps |
+| core clock, setup at SS/TT/FF with OCV | 0.938 ns | met in both modes, worst setup slack +64.1 ps (func, SS) |
+| hold, every mode and corner | 8 ps uncertainty | met, worst +11.9 ps (func and shift, FF) |
+| insertion delay core / cmp / cfg | 350 / 350 / 420 ps | 314.6 / 311.7 / 287.6 ps mean at SS; latest 334.5 / 316.3 / 306.1 ps |
+| register skew per domain | 80 ps | core 72.7, cfg 21.4, cmp 10.2 ps |
+| routed arrival at each regional gate | within 25 ps of plan | 7.1 to 9.0 ps early ([table](runs/r10_gate_arrivals.rst)) |
+| port registers near their mean, SS / FF | 20 ps | dfi 4.5 / 3.5, cmp 5.4 / 4.9, axi 1.0 / 1.1 ps |
+| regional gate enables, no exception | met at SS with OCV | worst slack +191.3 ps (crossbar gate) ([paths](runs/r10_paths.rst)) |
 | flops behind a regional or local gate | at least 90% | 99.2% |
-| SLVT share of cells | at most 32% | 1.9% |
-| outline | near 1.3:1 at 52% | 263.412 x 203.58 um die, core 259.092 x 199.26 um (1.300:1), 50.8% at the floorplan |
+| SLVT share of cells | at most 32% | 0.9% |
+| outline | near 1.3:1 at 52% | 263.412 x 203.58 um die (53,625.4 um2, goal at most 53,626), core 259.092 x 199.26 um (1.300:1), 50.8% at the floorplan |
 | keep-out 30 x 30 um, layers M1 to M7 | | clear of cells and wires, M1 to M7 only |
-| static IR drop | 2% per rail (1% design target) | 1.14% VDD, 0.92% VSS |
+| static IR drop | 2% per rail (1% design target) | 1.13% VDD, 0.92% VSS |
 | DRC | no class beyond a stock block's | 0 markers outside the stock classes, 114 of 567 windows |
 | LVS, routing, antennas | clean | LVS and routing pass, 0 router violations; the kit has no antenna rules |
 | throughput, `cycles_per_line` | at most 2.0 | 2.00 |
 | coverage | 90% of lines and branches | 98.7% lines, 98.7% branches |
-| mutants | 85% / 70% | 28 of 30 / 18 of 20; four survivors listed in [tb/README.rst](tb/README.rst) |
-| power on the workload | | 167.3 mW at TT (149.4 mW in the macros) |
-| placed cells | about 50,000 (estimate) | 66,432 placed, 75,641 routed, 58,200 synthesized, `WQ_DEPTH` = 1 |
+| mutants | 85% / 70% | 28 of 30 / 19 of 20; three survivors listed in [tb/README.rst](tb/README.rst) |
+| power on the workload | | 167.4 mW at TT (149.4 mW in the macros) |
+| placed cells | about 50,000 (estimate) | 80,083 placed and routed with the clock tree and hold buffers, 58,177 synthesized, `WQ_DEPTH` = 1 |
 
 All timing, power and IR figures that involve the SRAM and register-file
 macros rest on their typical-only models and are estimates.
@@ -54,9 +60,41 @@ macros rest on their typical-only models and are estimates.
 Closed: the specification, the reference model and its model checks, the RTL
 (frozen), the testbench with mutants and coverage, constraints for both
 modes, synthesis, floorplan, power grid, scan chains, clock trees, routing,
-the hold ECO, fill and GDS, the hand-off views (`make views`), and the whole
-sign-off. Open: four surviving mutants (26, 30, 105 and 106), listed with
-their reasons in [tb/README.rst](tb/README.rst) (run R7).
+the hold ECO, fill and GDS, the hand-off views (`make views`), the delivered
+SDC files and their cross-check, and the whole sign-off.
+
+Open: three surviving mutants (26, 30 and 106), listed with their reasons in
+[tb/README.rst](tb/README.rst). Our own clock margins, tighter than the
+specification's, hold on the signed-off layout, but on a second placement
+(density 0.62) the latest core register came 14.7 ps under its target instead
+of 15 ([runs/clock_margins.rst](runs/clock_margins.rst)).
+
+After release 1.0 the testbench's probe run was corrected. At 1.0 it failed
+on three seeds that no regression uses, because it compared a status read
+while the last training sample was still being reduced. The block was right,
+and the fix is in the bench only ([tb/README.rst](tb/README.rst)).
+
+## Release 1.0
+
+Release 1.0 is commit e22369b, tagged `v1.0`. A clean checkout of it gave
+SIGNOFF PASS in `make signoff SIGNOFF_FLAGS=--record` (run R10), with the
+clock report, the floorplan and scan check, the four-state reset check, the
+scan shift of the final netlist and `make views` (with the delivered SDC
+cross-check) all passing in the same run. `signoff run signoff/dlt.toml
+--release` on the same build gave SIGNOFF PASS (29 passed, the record among
+them). The record is
+[runs/r10_closing.rst](runs/r10_closing.rst).
+
+What was not run for the release: the flow's own `make lvs` (it fails as
+installed, and sign-off's LVS item stands for it), DRC outside sign-off's
+sample of 114 of the 567 windows, and any signoff of the second placement
+that the clock margins were checked on.
+
+The hand-off set is `build/dlt/views/` after `make views`. Commits after the
+tag change documents, records and the one testbench check named above, none
+of which `make signoff` builds into the layout. A derivative or an ECO must leave
+what `make signoff` builds at `v1.0` as it is, and comes as a new release
+with its own sign-off configuration, as an ECO on the frozen database.
 
 ## Building and testing
 
@@ -73,7 +111,9 @@ says which tool runs each step.
 | `make model` | the Murphi models of the line-valid protocol and the bank queue (outside CI; needs rumur) |
 | `make scan-sim`, `make xcheck` | scan shift through every chain; the four-state reset check |
 | `make eco`, `make final` | hold ECO on the routed layout; fill, GDS and the final database |
-| `make views` | hand-off views: LEF, Liberty per mode and corner, SPEF, netlist, GDS and SDC |
+| `make clock-report`, `make clock-trees` | the clock targets measured on the final layout, with the gate-arrival table; the trees level by level |
+| `make picture` | the floorplan picture and the routed picture from the final DEF |
+| `make views` | the hand-off set: LEF, Liberty per mode and corner, SPEF, netlist, GDS, final DEF, scan chain table, gate-arrival report and the delivered SDC per mode and corner, checked against sign-off's slacks |
 | `make signoff` | rebuilds to GDS and runs the whole sign-off, the project's own checks and the views (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 Make `build/` a link to a folder outside the work tree before building; every
