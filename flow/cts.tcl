@@ -269,6 +269,25 @@ utl::info FLW 932 "Building trees on [llength $tree_names] clock nets."
 clock_tree_synthesis -clk_nets $tree_names \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf $clock_buffer \
   -max_skew 40 -sink_clustering_size 64 -sink_clustering_max_diameter 60 -no_tree_balance
+
+# Tree roots beside their gates
+# The tree builder leaves the root buffer of a tree 4 to 16 um from its gate,
+# and the gate, a small cell, then drives that stub as well. The ingress and
+# banks trees hold the latest core registers, so their roots move next to the
+# gate's output. On the second layout of run T16 the banks root stood 17 um
+# from its gate, against 4 um on the first, and its registers came 11 ps later.
+foreach gate {ingress banks} {
+  set inst [dict get $gates $gate]
+  set box [$inst getBBox]
+  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+    set root [$term getInst]
+    if {![$term isOutputSignal] && [regexp {^BUF} [[$root getMaster] getName]]} {
+      place_inst -name [$root getName] -status PLACED \
+        -location [list [expr {[$box xMax] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    }
+  }
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Subtrees of the gates
