@@ -494,6 +494,22 @@ foreach gate {xbar banks read cfg} {
   trim_to [list $pin] [aim $gate] clock_$gate [list $pin]
 }
 
+# Crossbar registers toward the core mean
+# The crossbar tree has the fewest registers of the regional trees, and on
+# some placements one level fewer, so its registers came 45 to 65 ps before
+# the rest of the core domain and the core skew reached 90.9 ps (run T19).
+# Delay behind its gate brings them to at least 30 ps short of the mean of
+# the other core registers, which keeps them ahead of the banks they feed.
+set other_core {}
+foreach gate {cmd ingress banks read} {
+  lappend other_core {*}[dict get $region_registers $gate]
+}
+estimate_parasitics -placement
+set target [expr {[mean_arrival $other_core $corner] - 30.0}]
+set xbar_net [[[dict get $gates xbar] findITerm GCLK] getNet]
+set mean [trim_to [dict get $region_registers xbar] $target clock_xbar_tree [load_pins $xbar_net]]
+utl::info FLW 948 [format "Crossbar registers at %.1f ps, aim %.1f ps." $mean $target]
+
 # Command registers
 # The command registers run free on an always-enabled gate beside the
 # ingress gate. Delay between that gate and their tree brings them to the
