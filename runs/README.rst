@@ -202,3 +202,14 @@ has a short record in this folder.
      - 58,177 / 80,083 placed and routed
      - 12,253.1
      - r10_closing.rst
+   * - T17 to T20
+     - 2b933ee and b00e1f2, on layouts A and B, and C (density 0.58) in T19 and T20
+     - routed, ECO, GDS; clock report
+     - +56.7 to +104.2 (repair stage, SS)
+     - 
+     - +25.3 to +31.5 / +14.0 to +14.1 (repair stage)
+     - 0
+     - 0 router
+     - 
+     - 
+     - clock_margins.rst

@@ -1,5 +1,5 @@
-Clock margins on two layouts (runs R9, T12 to T16, R10)
-=======================================================
+Clock margins on three layouts (runs R9, T12 to T20, R10, R11)
+==============================================================
 
 Run R8 met every clock target, but with little room, so we set ourselves
 tighter margins than the specification's and held two layouts to them. Every
@@ -12,13 +12,14 @@ both modes.
 Layout A is the flow as committed. Layout B is the same commit built with
 ``make ... PLACE_DENSITY=0.62`` instead of the configured 0.60, which moves
 nearly every standard cell while the floorplan, the macros, the pins and the
-gate sites stay as frozen. It is a trial build only, kept out of the
-committed settings.
+gate sites stay as frozen. Layout C, built the same way with 0.58, was
+added late as a probe (T19, T20). These are trial builds only, kept out of
+the committed settings.
 
 Clock figures come from ``make clock-report``, our own measurement with
 extracted parasitics at SS. The hold figures in the table are the hold
 repair's own, after the ECO stage, at FF in func mode. Sign-off timed layout
-A only, in runs R9 and R10.
+A only, in runs R9, R10 and R11.
 
 Starting point
 --------------
@@ -237,17 +238,126 @@ registers' mean.
      - 72.7
      - -33.8 to -23.3
      - 14.0 (+11.9 sign-off)
+   * - T17
+     - roots beside their gates (2b933ee), A
+     - -8.8 to -6.1
+     - 333.2 (ingress)
+     - 316.5 / 307.1
+     - 69.3
+     - -33.2 to -23.5
+     - 14.0
+   * - T17
+     - same, B
+     - -8.5 to -5.5
+     - 326.9 (banks)
+     - 315.6 / 283.9
+     - 42.9
+     - -35.5 to -25.4
+     - 14.0
+   * - T19
+     - same, C
+     - -8.3 to -5.9
+     - 337.4 (banks), missed; core skew missed
+     - 313.9 / 293.6
+     - 90.9, over the specification's 80
+     - -48.5 to -38.0
+     - 
+   * - T20
+     - crossbar delayed (b00e1f2), A
+     - -9.3 to -7.3
+     - 331.6 (ingress)
+     - 315.9 / 307.5
+     - 48.1
+     - -33.6 to -22.8
+     - 14.0
+   * - T20
+     - same, B
+     - -8.5 to -5.5
+     - 326.9 (banks)
+     - 315.6 / 283.9
+     - 42.9
+     - -35.5 to -25.4
+     - 14.0
+   * - T20
+     - same, C
+     - -8.7 to -5.9
+     - 340.7 (banks), missed
+     - 314.1 / 296.8
+     - 59.2
+     - -48.9 to -38.5
+     - 14.1
 
 T16 is the work-tree build of e22369b. The commit only drops some unused
 RVT candidates for the trunk buffers, which no run picked. R10, the clean
 checkout of that commit on layout A, gave every clock figure of T16 on that
 layout to the 0.1 ps, and sign-off timed hold at FF at +11.9 ps.
 
+Roots beside their gates
+------------------------
+
+After R10 the one miss left was on layout B, where a banks queue register
+came at 335.3 ps. Traced back with extracted parasitics, the whole banks
+tree was 11 ps later on B than on A (mean 325.9 against 315.0 ps), and the
+difference lay at the top of the tree. The tree builder had put the banks
+root buffer 17 um from its gate on B and 4 um away on A. The gate, an
+ICGx2, then took 34 ps to its output against 29 ps, and the root, driving
+177 um of wire to five buffers, took 42 ps against 35 ps. The ingress root
+stood 16 um from its gate on B and 4 um on A.
+
+We tried two changes on T16's tree stage databases by the placement
+estimate. A larger root (BUFx16f or BUFx24) in its place gave no gain, and
+BUFx24 made the registers 2 ps later, because the gate then drives a larger
+input. The root moved next to the gate brought the ingress and banks
+registers 6 to 11 ps earlier on B and 1 to 2 ps on A. Taking out the
+buffers that drive a single buffer a few um away, which give the ingress
+tree on A its extra level, did not bring its latest register earlier, and
+was dropped.
+
+Commit 2b933ee moves the roots of the ingress and banks trees, which hold
+the latest core registers on both layouts, next to their gate's output
+(T17). The crossbar tree is left to the builder, because its registers are
+the earliest of the domain and an earlier crossbar tree would widen the
+core skew. So is the read tree, whose registers are trimmed to its macros.
+
+T18 aimed the ingress and command gates at 11 ps early instead of 9, to use
+the 3 ps by which they route late of their aim. It changed nothing. The
+west trunk buffer stayed BUFx10, since the next larger cell lands further
+from the aim, and the pads can only add delay. The aim went back to 9 ps,
+and T18 is not in the table.
+
+Crossbar tree toward the core mean
+----------------------------------
+
+A closing run of 2b933ee was started, and stopped during sign-off, when a
+third layout (C, density 0.58, T19) failed the specification's own core
+skew target at 90.9 ps. Its crossbar registers arrived at 246.5 to 256.7 ps
+and its banks registers up to 337.4 ps. The crossbar tree holds 1,612
+registers against 4,565 in the banks tree and 8,744 in the ingress tree, and
+its gate has the same planned arrival as the ingress gate, so its registers
+were always the earliest of the domain (262 to 275 ps on layout A in R10).
+On C the crossbar gate took 30 ps to its root's input, against 40 ps on A,
+where the builder had left the root 34 um from the gate.
+
+The remedy keeps the gate at its plan and puts the delay behind it, as for
+the command, cfg and cmp trees. Commit b00e1f2 pads the crossbar tree until
+its registers come at least 30 ps short of the mean of the other core
+registers by the estimate. Where the tree is already that late, as on B, no
+pad goes in. The 30 ps leave the crossbar ahead of the banks that it feeds.
+In T17 the setup slack from the crossbar into the banks was +140.6 ps on A
+and +78.4 ps on C at SS, and the hold slack at FF from the ingress into the
+crossbar was +32.4 and +30.1 ps, so a delay of 20 to 35 ps at SS costs
+neither a miss.
+
+In T20 the core skew came to 48.1 ps on A and 59.2 ps on C, and B was
+unchanged. The worst setup slack of the hold repair's timer at SS on A went
+from +104.2 to +87.9 ps.
+
 Trees before and after
 ----------------------
 
 ``make clock-trees`` at SS with extracted parasitics, on layout B before
-(T12) and after (T16), and on layout A after (T16). Each level lists its
+(T12) and after (T16 and T17), on layout A after (T16 and T17), and the
+crossbar and banks trees on all three layouts in T20. Each level lists its
 buffers and the earliest and latest arrival at their inputs, with the
 registers that the level reaches. Only the last levels are shown.
 
@@ -276,6 +386,43 @@ registers that the level reaches. Only the last levels are shown.
    banks        4 28 BUFx12f, 1 BUFx12                           278.6   289.7      3644   305.9   314.4   330.6
    banks        5 -                                                  -       -       921   310.2   317.2   322.3
 
+   Layout B, T17 (2b933ee)
+   ingress      3 40 BUFx12f, 22 BUFx16f, 14 BUFx12              230.3   248.3         0       -       -       -
+   ingress      4 12 BUFx12, 39 BUFx12f, 4 BUFx16f               267.8   281.8      6665   296.4   310.0   326.4
+   ingress      5 -                                                  -       -      2079   301.2   309.1   314.7
+   banks        0 1 BUFx12f, 1 BUFx24                            143.6   143.8         0       -       -       -
+   banks        4 8 BUFx12, 23 BUFx12f                           277.3   291.5      3644   301.6   314.3   326.9
+   banks        5 -                                                  -       -       921   306.0   317.4   322.5
+
+   Layout A, T17 (2b933ee)
+   ingress      5 7 BUFx16f, 68 BUFx12f                          272.4   296.6      6481   315.6   322.4   332.8
+   ingress      6 -                                                  -       -      2263   318.5   324.7   333.2
+   banks        4 28 BUFx12f, 1 BUFx12                           278.2   289.3      3644   305.0   312.9   329.7
+   banks        5 -                                                  -       -       921   308.5   316.1   321.1
+
+   Layout A, T20 (b00e1f2), the crossbar tree with its pad at level 0
+   xbar         0 1 BUFx4                                        130.4   130.4         0       -       -       -
+   xbar         3 38 BUFx12                                      239.8   247.1         0       -       -       -
+   xbar         4 -                                                  -       -      1612   283.6   289.8   297.0
+   banks        4 28 BUFx12f, 1 BUFx12                           276.7   288.0      3644   304.0   312.3   327.6
+   banks        5 -                                                  -       -       921   307.8   315.0   320.6
+
+   Layout B, T20 (b00e1f2), no crossbar pad
+   xbar         3 49 BUFx12                                      242.7   251.9         0       -       -       -
+   xbar         4 -                                                  -       -      1612   284.0   292.0   295.7
+   banks        4 8 BUFx12, 23 BUFx12f                           277.3   291.5      3644   301.6   314.3   326.9
+   banks        5 -                                                  -       -       921   306.0   317.4   322.5
+
+   Layout C, T20 (b00e1f2), two crossbar pads at levels 0 and 1
+   xbar         0 1 BUFx4                                        123.8   123.8         0       -       -       -
+   xbar         1 1 BUFx6f                                       151.1   151.1         0       -       -       -
+   xbar         4 38 BUFx12f, 3 BUFx12, 2 BUFx16f                247.5   252.8         0       -       -       -
+   xbar         5 -                                                  -       -      1612   281.4   287.2   289.9
+   banks        2 6 BUFx12, 13 BUFx24                            203.1   245.9         0       -       -       -
+   banks        3 48 BUFx12f, 3 BUFx16f                          250.9   259.4         0       -       -       -
+   banks        4 27 BUFx12f                                     289.3   300.1      3644   315.6   326.5   340.7
+   banks        5 -                                                  -       -       921   322.4   327.6   333.3
+
 On layout B the ingress tree kept its levels, its leaf level starts 5.7 ps
 earlier, and its registers end 6.4 ps earlier. The banks tree lost the lone
 buffer that the tree builder had put at level 5. On layout A the ingress
@@ -293,18 +440,22 @@ trims each gate to its aim after the trees are built.
 What is still missed or unchecked
 ---------------------------------
 
-- On layout B the latest core register (a banks queue register) comes at
-  335.3 ps in T16, 14.7 ps under the 350 ps target against our 15 ps. Layout
-  A comes at 334.5 ps. The specification's own target (350 ps) is met on
-  both.
-- The banks gate routes 9.0 and 9.6 ps early of plan, inside our 10 ps but
-  with little room. Its two nearest trunk buffer sizes lie 4 ps apart.
-- Layout B was not signed off. Its hold figure is the repair stage's, and
-  the 3.7 ps gap between the timers seen on layout A is assumed, not
-  measured, there.
-- The core skew on layout A is 72 to 77 ps against the specification's
-  80 ps. The early end is the crossbar tree, whose three levels on that
-  layout bring its registers to 262 to 275 ps. No margin of ours covers
-  skew.
-- The level count still differs between layouts, as shown above. A third
-  layout may land a tree one level deeper than either of these.
+- On layout C the latest core register (a banks queue register) comes at
+  340.7 ps in T20, 9.3 ps under the 350 ps target against our 15 ps. Its
+  whole banks tree runs about 13 ps later than on A and B, from the second
+  level down, where the builder put six BUFx12 (the weaker of its two
+  buffers) against ten buffers on A. Upsizing the late buffers of every
+  level, tried on T20's tree stage database by the estimate, gave no gain.
+  The banks gate is already 8.7 ps early, so the trunk cannot take the
+  rest. The specification's 350 ps holds on all three layouts.
+- The banks gate routes 8.5 to 9.3 ps early of plan in T20, inside our
+  10 ps, with 0.7 ps of room on A. Its two nearest trunk buffer sizes lie
+  4 ps apart.
+- Layouts B and C were not signed off. Their hold figures are the repair
+  stage's, and the gap between the two timers (2.1 ps in R10) is assumed,
+  not measured, there.
+- The tree builder still picks the levels and buffers of each tree: the
+  ingress tree has six levels on A and five on B, and the crossbar tree
+  three, four and three levels below its pads on A, B and C. Our scripts fix
+  the settings, the roots of two trees and the trims, not the levels.
+- The hold repair adds 2,700 to 2,960 buffers on each layout.
