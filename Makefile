@@ -56,7 +56,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan place equiv early check-floorplan ci-flow ci model clean \
-  cts route eco final picture clock-report clock-trees views signoff scan-sim xcheck
+  cts route eco final picture clock-report clock-trees scan-enable views signoff scan-sim xcheck
 
 all: ci-flow
 
@@ -197,6 +197,15 @@ clock-report: final
 	python3 scripts/clock_report.py --slow $(BUILD)/reports/clock_slow.json --fast $(BUILD)/reports/clock_fast.json \
 	  --plan $(BUILD)/floorplan/clock_gate_plan.tsv --gate-table $(BUILD)/reports/gate_arrivals.rst
 
+# Settling of scan_en inside the block at SS, from the pin to the latest
+# clock gate and scan flop, for the shift protocol in the integration notes
+scan-enable: clock-report
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/scan_enable_settling.tcl RUN_LOG_NAME_STEM=scan_enable \
+	  CORNERS=slow DLT_LAYOUT=$(BUILD)/final/dlt.odb DLT_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+	  DLT_SPEF=$(BUILD)/reports/clock_slow.spef DLT_SETTLING=$(BUILD)/reports/scan_enable.txt \
+	  > $(BUILD)/reports/scan_enable.log 2>&1 || { tail -20 $(BUILD)/reports/scan_enable.log; exit 1; }
+	cat $(BUILD)/reports/scan_enable.txt
+
 # Structure of the clock trees on the final layout, at SS: per tree and
 # level, the buffers and the registers that the level reaches
 clock-trees: final
@@ -255,6 +264,7 @@ signoff:
 	status=0; \
 	signoff run signoff/dlt.toml --out build/signoff/dlt -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) scan-enable || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/dlt.v SCAN_DIR=$(BUILD)/scan_final || status=1; \
