@@ -9,7 +9,7 @@ The die is 263.412 x 203.58 um, with DFI on the south edge, the compute port
 on the north edge, AXI4-Lite and ``clk_core`` on the west edge and scan on
 the east edge. The behaviour at the ports is in the interface specification.
 
-Every figure below comes from run R10, a clean checkout of commit e22369b
+Every figure below comes from run R11, a clean checkout of commit b00e1f2
 (SIGNOFF PASS), unless another source is named. Coordinates are in um from
 the die's south-west corner, and times are in ps.
 
@@ -73,18 +73,18 @@ delays, so they are valid for that layout only. ``make views`` resolves them
 at sign-off's SS and FF corners, then times ``dlt.v`` against each of them in
 a standalone timer with sign-off's libraries and parasitics of that corner,
 and fails when the worst setup or hold slack differs from sign-off's by more
-than 1 ps. These are the figures of run R10 that they are compared with.
+than 1 ps. These are the figures of run R11 that they are compared with.
 
 =======  ======  ==================  =================
 Mode     Corner  Worst setup (ps)    Worst hold (ps)
 =======  ======  ==================  =================
-func     SS      +64.1               +30.2
-func     FF      +305.0              +11.9
-shift    SS      +5917.7             +30.2
-shift    FF      +6093.5             +11.9
+func     SS      +95.7               +26.8
+func     FF      +314.1              +11.1
+shift    SS      +5890.4             +26.8
+shift    FF      +6090.3             +11.1
 =======  ======  ==================  =================
 
-In run R10 ``make views`` wrote the whole set and the cross-check passed.
+In run R11 ``make views`` wrote the whole set and the cross-check passed.
 Every worst slack of the delivered files, output setup and hold included,
 came within 0.05 ps of sign-off's.
 
@@ -97,7 +97,7 @@ outline, the pins and the clock gate sites are frozen with the RTL.
 Pins by interface
 -----------------
 
-The positions below were read from the final DEF of run R10. Each position is
+The positions below were read from the final DEF of run R11. Each position is
 the centre of the pin shape, which is 0.024 um wide and reaches 0.084 um
 into the die, so west pins are at x = 0.042, east pins at x = 263.370, south
 pins at y = 0.042 and north pins at y = 203.538.
@@ -163,23 +163,23 @@ The chip feeds every strap along its length from its horizontal M8 straps
 through V7 vias. The block's IR analysis holds all 27 shapes of each net at
 the supply, so any drop along the straps belongs to the chip's share. On the
 testbench's workload run (one line every two core cycles) the block draws
-167.4 mW at TT (0.70 V, 25 C), about 239 mA, of which 149.4 mW is in the 23
-macros, 6.1 mW in the clock network and 3.0 mW leakage.
+167.5 mW at TT (0.70 V, 25 C), about 239 mA, of which 149.4 mW is in the 23
+macros, 6.2 mW in the clock network and 3.0 mW leakage.
 
 The static IR-drop limit is 2% per rail for block and chip together, because
 the drops add. The block's design target is 1% per rail, leaving 1% to the
 chip's grid from its bumps to the M7 straps.
 
 =====  ============================  ==========================  ==================
-Rail   Limit, block and chip (mV)    Block, run R10              Left to the chip
+Rail   Limit, block and chip (mV)    Block, run R11              Left to the chip
 =====  ============================  ==========================  ==================
-VDD    2% (14.0)                     1.13% (7.91 mV)             0.87% (6.1 mV)
-VSS    2% (14.0)                     0.92% (6.42 mV)             1.08% (7.6 mV)
+VDD    2% (14.0)                     1.12% (7.85 mV)             0.88% (6.2 mV)
+VSS    2% (14.0)                     0.92% (6.45 mV)             1.08% (7.5 mV)
 =====  ============================  ==========================  ==================
 
-The worst ``VDD`` node is a macro clock buffer at (104.22, 155.25) beside the
-response FIFO row, and the worst ``VSS`` node one in the macro band at
-(73.66, 131.76).
+The worst ``VDD`` node is a macro clock buffer at (144.94, 183.33) in the
+response FIFO row, between two of its register files, and the worst ``VSS``
+node one in the macro band at (73.66, 131.76).
 
 Clocks
 ======
@@ -196,29 +196,29 @@ Clocks
    * - ``clk_core``
      - in
      - 938 ps (1.066 GHz)
-     - 314.6 / 334.5 ps, DFI port registers 327.2
-     - 189.4 / 205.8 ps, DFI port registers 196.5
+     - 315.1 / 331.6 ps, DFI port registers 325.4
+     - 189.9 / 205.7 ps, DFI port registers 195.8
    * - ``clk_cmp``
      - in
      - 1250 ps (800 MHz), asynchronous to core
-     - 311.7 / 316.3 ps, compute port registers 311.5
-     - 180.3 / 183.5 ps, compute port registers 180.1
+     - 311.2 / 315.9 ps, compute port registers 311.1
+     - 180.1 / 183.3 ps, compute port registers 179.9
    * - ``clk_cfg``
      - out
      - 1876 ps, high for 469 ps
-     - Pin 297.1 ps after the ``clk_core`` pin, AXI registers 285.7
-     - Pin 179.0 ps, AXI registers 171.0
+     - Pin 298.2 ps after the ``clk_core`` pin, AXI registers 286.3
+     - Pin 179.8 ps, AXI registers 171.4
 
 The arrivals are midway between early and late, with extracted parasitics and
 a BUFx4_ASAP7_75t_R driving each clock pin. They were computed from run
-R10's clock measurement (``build/dlt/reports/clock_slow.json`` and
+R11's clock measurement (``build/dlt/reports/clock_slow.json`` and
 ``clock_fast.json``). The specification's targets are an insertion delay of
 at most 350 ps for core and cmp and 420 ps for cfg, with at most 80 ps of
-skew in each domain (core 72.7, cfg 21.4 and cmp 10.2 ps at SS).
+skew in each domain (core 48.1, cfg 22.3 and cmp 10.5 ps at SS).
 
 The chip balances its own clock tree against these insertion delays. For
 example, a DFI PHY flop that should see the same core edge as the block's DFI
-registers must be clocked about 327 ps after the edge reaches ``clk_core`` at
+registers must be clocked about 325 ps after the edge reaches ``clk_core`` at
 SS, and about 196 ps at FF. The Liberty models carry the insertion as
 clock-tree-path arcs on ``clk_core`` and ``clk_cmp``, which a clock-tree tool
 can take as the pin's sink delay. The input transition at each clock pin must
@@ -231,7 +231,7 @@ carries the test clock undivided in the shift mode. It shares the core
 source, so the chip times its core and cfg logic as synchronous. The block
 forwards cfg so that the chip's AXI manager is clocked with the block's
 phase. The pin is taken from a cfg leaf that matches the mean arrival at the
-AXI registers within 30 ps (11.4 ps later at SS and 8.0 ps at FF, measured
+AXI registers within 30 ps (12.0 ps later at SS and 8.4 ps at FF, measured
 with 5 fF on the pin), so the AXI budgets count from the edge at the pin.
 Drive the manager's clock branch from one buffer next to the pin and keep it
 short, because its delay counts against those budgets.
@@ -240,15 +240,16 @@ Port budgets
 ============
 
 Each budget counts from the mean clock arrival at the interface's port
-registers, which stay within 20 ps of their mean at SS and FF (at most 5.4 ps
-in run R10). The constraints take the register nearest the domain's mean
-arrival as the reference. In run R10 the cmp reference is within 0.4 ps of
-the compute port registers' mean, but the core reference is clocked 11.4 ps
-before the DFI port registers' mean at SS and 7.1 ps before it at FF, because
-the DFI registers come 12.6 ps after the core domain's mean at SS. Sign-off therefore timed DFI
-setup with the data arriving 11.4 ps earlier than the budget allows, which
-the worst DFI input setup slack (+141.9 ps at SS) covers, and DFI hold with
-the data changing that much earlier, which is stricter than the budget.
+registers, which stay within 20 ps of their mean at SS and FF (at most 5.6 ps
+in run R11). The constraints take the register nearest the domain's mean
+arrival as the reference. In run R11 the cmp reference is within 0.2 ps of
+the compute port registers' mean, but the core reference is clocked 9.6 ps
+before the DFI port registers' mean at SS and 5.8 ps before it at FF, because
+the DFI registers come 10.3 ps after the core domain's mean at SS. Sign-off
+therefore timed DFI setup with the data arriving 9.6 ps earlier than the
+budget allows, which the worst DFI input setup slack (+153.4 ps at SS)
+covers, and DFI hold with the data changing that much earlier, which is
+stricter than the budget.
 AXI counts from the ``clk_cfg`` edge at the pin. The outside delay is the
 chip's share, and the block keeps the period less that and the setup
 uncertainty (3% of the period).
@@ -309,18 +310,18 @@ mode. Sign-off drove every input with a BUFx4_ASAP7_75t_R and loaded the
 compute outputs with 10 fF and the other outputs with 5 fF.
 
 As an example, take the DFI inputs at SS. The block's DFI registers see the
-core edge about 327 ps after it reaches ``clk_core``, so DFI data must be
-valid at the block's pins by 327 + 420 = 747 ps after that edge, and must
-not change before 327 ps. At FF the same instants are 196 + 420 = 616 ps and
+core edge about 325 ps after it reaches ``clk_core``, so DFI data must be
+valid at the block's pins by 325 + 420 = 745 ps after that edge, and must
+not change before 325 ps. At FF the same instants are 196 + 420 = 616 ps and
 196 ps.
 
 For AXI, counted from the rising edge of ``clk_cfg`` at the block's pin,
 the inputs must be valid within 750 ps, and the outputs are valid 1126 ps
 after the edge (1876 - 750). The manager's clock branch delay is part of its
 750 ps on the inputs. On the outputs it takes hold margin, because by the
-budget the outputs may change at the edge. In run R10's func models the
-earliest AXI output change (the early arc of ``axi_rdata[13]``) comes 106 ps
-after the late arc's edge on ``clk_cfg`` at SS and 51 ps at FF, with both
+budget the outputs may change at the edge. In run R11's func models the
+earliest AXI output change (the early arc of ``axi_rdata[8]``) comes 115 ps
+after the late arc's edge on ``clk_cfg`` at SS and 56 ps at FF, with both
 pins unloaded, so a manager clocked later than the pin must be timed with
 the models rather than with the budget.
 
@@ -331,7 +332,7 @@ The 10 ns test clock drives both clock pins, with 300 ps of setup
 uncertainty. Every functional and scan port gets a third of the period
 outside, 3333 / 0 ps each way, so the block's share is 10000 - 3333 - 300 =
 6367 ps. The budgets count from the mean arrival of the test clock at the
-registers (sign-off measured 319.1 ps at SS and 192.8 ps at FF). The reset
+registers (sign-off measured 320.4 ps at SS and 193.8 ps at FF). The reset
 pins are asynchronous with a bound of one test period, ``scan_en`` is held
 at 1, and ``clk_cfg`` carries the test clock.
 
@@ -360,7 +361,7 @@ each can be asserted alone or with the other at any time.
 
 Both clocks must run while either reset is low, because the block resets
 through its clock edges. The minimum lengths also clear an unknown power-up
-state, which the four-state reset simulation checked (run R10). The lengths
+state, which the four-state reset simulation checked (run R11). The lengths
 are derived in the block specification, section Resets, and the behaviour at
 each port is in the interface specification, section Resets.
 
@@ -409,8 +410,9 @@ The shift protocol is as follows.
 
 #. Hold both resets high and every functional input steady.
 #. Change ``scan_en`` at least 5 ns before the next test clock edge. Inside
-   the block it reaches its last clock gate 1.33 ns after the pin at SS, so
-   the chip's path to the pin may take the rest.
+   the block it reaches its last clock gate 1.35 ns and its last scan flop
+   1.40 ns after the pin at SS, so the chip's path to the pin may take the
+   rest.
 #. Drive the 100 MHz test clock on ``clk_core`` and ``clk_cmp`` from one
    source, with equal arrival at the two pins. With ``scan_en`` at 1 the
    test enable opens every clock gate, the cfg divide gate included, so every
@@ -421,10 +423,11 @@ The shift protocol is as follows.
    flops.
 
 The scan shift simulation of the final netlist ran this way and moved
-16,867 bits through every chain without error (run R10). The 1.33 ns comes
-from run R8 and was not measured again in run R10. It was computed with
-OpenSTA from run R8's ``dlt.v`` and ``dlt.spef`` at SS, with 5% derates and
-a BUFx4_ASAP7_75t_R on the pin.
+16,867 bits through every chain without error (run R11). The settling
+times come from ``make scan-enable``, which times ``scan_en`` from the pin to
+the SE pins of the 2,112 clock gates and the 15,885 scan flops on the final
+layout and its extraction at SS, with the constraints' BUFx4_ASAP7_75t_R on
+the pin and their 5% derates.
 
 Only shift is a signed-off mode. A capture pulse with ``scan_en`` at 0 is
 covered inside each domain by the functional mode's hold checks, which do
@@ -449,7 +452,7 @@ What the timing models leave out
    * - Exceptions given with ``-through`` or ``-to``: the bounds between
        core and cmp (func) and the hold exception into the read side (shift).
      - Declares core and cmp asynchronous. No such exception lies on a port
-       arc, since every func arc of run R10's models is related to its own
+       arc, since every func arc of run R11's models is related to its own
        interface's clock. Flat timing with the delivered SDC keeps them.
    * - The second shift clock. One test clock enters both pins, so every
        shift arc is related to ``clk_core`` and ``clk_cmp`` has none.
@@ -497,20 +500,23 @@ Figures that rest on the macro models
 
 The 16 fakeram_256x64, 2 fakeram_256x128 and 5 fakeregfile_64x64 macros
 have typical-only models, so every timing, power and IR-drop figure that
-involves them is an estimate, and sign-off doubles the derate on their own
-delays (0.90 early, 1.10 late). In run R10 the worst functional setup path
-(+64.1 ps at SS, ``u_unswizzle_table`` into ``u_map_control``) and the worst
-hold path (+11.9 ps at FF, inside ``u_ingress_a``) touch no macro. The
-estimates cover the worst path from ``cmp_rsp_ready`` (+149.0 ps at SS, into
-a response FIFO register file, so the models' arc on that pin is an
-estimate), the hold paths into a bank macro and a response FIFO register
-file that come next at FF (+12.5 ps), the 149.4 mW of macro power, which
-comes from their Liberty power and the specification's share, and the IR
-drop computed from it.
+involves them is an estimate, and sign-off doubles the derate on their
+own delays (0.90 early, 1.10 late). In run R11 the worst functional
+setup path (+95.7 ps at SS, ``u_ingress_a`` into ``u_banks.u_tracker``)
+touches no macro. The worst hold path (+11.1 ps at FF) does, because it
+ends on an address pin of the bank macro ``u_bank_15``. The worst hold
+path that touches no macro has +12.4 ps at FF (``u_ingress_b`` into
+``u_clock_control``). The estimates cover the hold paths into the bank
+macros (from +11.1 ps at FF) and into a response FIFO register file
+(from +13.5 ps at FF), the worst path from ``cmp_rsp_ready`` (+123.4 ps
+at SS, into a response FIFO register file, so the models' arc on that
+pin is an estimate), the 149.4 mW of macro power, which comes from their
+Liberty power and the specification's share, and the IR drop computed
+from it.
 
 Open items
 ==========
 
-* ``VDD`` drops 1.13% in the block, above its own 1% target, so the chip has
-  0.87% of the 2% limit on ``VDD`` rather than 1%.
+* ``VDD`` drops 1.12% in the block, above its own 1% target, so the chip has
+  0.88% of the 2% limit on ``VDD`` rather than 1%.
 * Scan capture is not a signed-off mode (see Scan).

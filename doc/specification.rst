@@ -948,7 +948,8 @@ subtrees before it was frozen.
      - 104 ps
    * - ``u_gate_xbar``
      - 129.55, 55.08
-     - 104 ps
+     - 104 ps, with delay in the crossbar subtree so that its registers come
+       no more than 30 ps before the mean of the other core registers
    * - ``u_gate_banks``
      - 129.55, 108.54
      - 124 ps, in the centre pair's channel
@@ -962,6 +963,15 @@ subtrees before it was frozen.
 
 Every site lies west of the keep-out. The script writes these sites and
 arrivals to the clock gate plan that the clock report checks.
+
+The subtrees move with each placement, so the clock tree script fixes two
+things below the gates. The root buffers of the ingress and banks trees,
+which hold the latest core registers, are placed beside their gates,
+because a root left 17 um away made the banks registers 11 ps later. The
+crossbar tree holds the fewest registers and can come out a level shallower
+than the others, which put its registers 60 ps before the banks and the core
+skew over 80 ps on one placement, so it is delayed behind its gate as
+described above (``runs/clock_margins.rst``).
 
 Pins
 ----

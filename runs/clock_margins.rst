@@ -286,6 +286,14 @@ registers' mean.
      - 59.2
      - -48.9 to -38.5
      - 14.1
+   * - R11
+     - b00e1f2, A (clean checkout)
+     - -9.3 to -7.3
+     - 331.6 (ingress)
+     - 315.9 / 307.5
+     - 48.1
+     - -33.6 to -22.8
+     - 14.0 (+11.1 sign-off)
 
 T16 is the work-tree build of e22369b. The commit only drops some unused
 RVT candidates for the trunk buffers, which no run picked. R10, the clean
@@ -351,6 +359,10 @@ neither a miss.
 In T20 the core skew came to 48.1 ps on A and 59.2 ps on C, and B was
 unchanged. The worst setup slack of the hold repair's timer at SS on A went
 from +104.2 to +87.9 ps.
+
+R11, the clean checkout of b00e1f2 on layout A, gave every clock figure of
+T20 on that layout to the 0.1 ps, and sign-off timed hold at FF at +11.1 ps
+and setup at SS at +95.7 ps (``r11_closing.rst``).
 
 Trees before and after
 ----------------------

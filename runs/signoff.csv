@@ -1,15 +1,15 @@
 name,figure,value
 dlt,bench_cycles_per_line,2
-dlt,cell_area_um2,12253.1
+dlt,cell_area_um2,12294.8
 dlt,core_area_um2,51626.7
 dlt,die_area_um2,53625.4
 dlt,excepted_endpoints,731
 dlt,exceptions,13
-dlt,hold_slack_ns,0.011916
+dlt,hold_slack_ns,0.011118
 dlt,max_delays_ns,12.188
 dlt,period_ns,0.938
-dlt,power_mw,167.442
-dlt,setup_slack_ns,0.064082
+dlt,power_mw,167.506
+dlt,setup_slack_ns,0.095745
 dlt,synth_cells,58177
 dlt,timed_endpoints,72204
-dlt,wire_length_um,766366
+dlt,wire_length_um,769404
