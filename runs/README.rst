@@ -213,3 +213,14 @@ has a short record in this folder.
      - 
      - 
      - clock_margins.rst
+   * - R11
+     - b00e1f2 (clean checkout)
+     - ingress and banks roots beside their gates, crossbar delayed toward the core mean; routed, ECO, GDS; whole sign-off with --record, SIGNOFF PASS; release run SIGNOFF PASS (v1.1)
+     - +95.7
+     - 0
+     - +26.8 / +11.1
+     - 0
+     - 0 router; 0 in the deck
+     - 58,177 / 80,554 placed and routed
+     - 12,294.8
+     - r11_closing.rst
