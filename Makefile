@@ -107,11 +107,12 @@ early: place
 
 CHECK_FLOORPLAN_DEF ?= $(BUILD)/floorplan/dlt.def
 CHECK_PLACED_DEF ?= $(BUILD)/place/dlt.def
+CHECK_FLOORPLAN_OPTIONS ?=
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --floorplan-def $(CHECK_FLOORPLAN_DEF) \
 	  --placed-def $(CHECK_PLACED_DEF) --config flow/config.mk --floorplan flow/floorplan.tcl \
-	  --require-chains
+	  --require-chains $(CHECK_FLOORPLAN_OPTIONS)
 
 # Clock tree, from the saved placement
 cts: place
@@ -364,13 +365,19 @@ eco1: eco1-repair eco1-synth
 eco1-views:
 	$(MAKE) -o final -o clock-report views BUILD=$(ECO1) SIGNOFF_OUT=$(PROJECT_DIR)/build/signoff/dlt-eco1
 
-# The project's own checks on the ECO layout and the patched RTL
+# The project's own checks on the ECO layout and the patched RTL. The
+# floorplan check reads the routed ECO layout, which has no placed stage of
+# its own: the keep-out and layer items, which judge a placed DEF's blockages
+# and wires, are left to [frozen] and sign-off's routing checks, and scan_en
+# nets that v1.1's tree builder widened past the limit may stay, gaining no pin.
 eco1-checks:
 	status=0; \
 	$(MAKE) -o final clock-report BUILD=$(ECO1) || status=1; \
 	$(MAKE) -o clock-report scan-enable BUILD=$(ECO1) || status=1; \
 	$(MAKE) -o place check-floorplan BUILD=$(ECO1) CHECK_FLOORPLAN_DEF=$(BUILD)/floorplan/dlt.def \
-	  CHECK_PLACED_DEF=$(ECO1)/final/dlt.def || status=1; \
+	  CHECK_PLACED_DEF=$(ECO1)/final/dlt.def \
+	  CHECK_FLOORPLAN_OPTIONS="--start-def $(BUILD)/final/dlt.def --only outline,utilization,pins,macros,scan" \
+	  || status=1; \
 	$(MAKE) xcheck RTL_FILES="$(ECO1_RTL)" XCHECK_DIR=$(ECO1)/xcheck || status=1; \
 	$(MAKE) scan-sim BUILD=$(ECO1) SCAN_NETLIST=$(ECO1)/final/dlt.v SCAN_DIR=$(ECO1)/scan_final || status=1; \
 	exit $$status

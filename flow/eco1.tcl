@@ -212,7 +212,9 @@ foreach cell $eco_cells {
   lassign $cell master_name name pins
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> size vt]} {
     set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
-    set name u_banks.u_tracker.$name
+    # Brackets are escaped as in the v1.1 names, or the DEF reads them as bus
+    # bits and extraction loses the flops' pins.
+    set name u_banks.u_tracker.[string map {[ \\[ ] \\]} $name]
   } else {
     set master [$db findMaster $master_name]
     set name eco1_$name
@@ -571,6 +573,18 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $held]
+
+# So are the v1.1 nets that the ECO leaves as they were. Estimated from the
+# placement, some v1.1 paths read late, and without this the repair buffered
+# them although they met timing on their routed wires.
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} {
+    lappend held_nets $name
+  }
+}
+set_dont_touch [get_nets $held_nets]
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]]} {
@@ -616,6 +630,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 975 [format "Setup on the placement %.1f ps, after repair %.1f ps, %d repair cells." \
   $setup_placed $setup_repaired $repair_cells]
 unset_dont_touch [get_cells $held]
+unset_dont_touch [get_nets $held_nets]
 
 # Routing
 # Nets whose pins changed are routed again, and so are the new ones.

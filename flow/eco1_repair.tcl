@@ -69,7 +69,11 @@ proc drv_count {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
 }
 set drv_before [drv_count]
-if {$under == 0 && ($corner ne "slow" || ($setup_before >= 0 && $drv_before == 0))} {
+# The added paths leave the routed layout with little setup slack at SS, so
+# the slow sessions repair them to a margin that covers the 3 ps seen between
+# this session's timer and sign-off's.
+set setup_margin 30
+if {$under == 0 && ($corner ne "slow" || ($setup_before >= $setup_margin && $drv_before == 0))} {
   file copy -force $::env(DLT_LAYOUT) $output
   write_report [list $title \
     [format "worst hold slack %.1f ps, setup slack %.1f ps: nothing to repair, layout unchanged" \
@@ -115,6 +119,16 @@ foreach object [lsort -unique $clock_objects] {
   }
 }
 
+# The repair legalizes as it sizes, so the v1.1 cells are locked as well.
+set start_locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend start_locked $inst
+  }
+}
+set_dont_touch [get_cells [dict keys $start_cells]]
+
 proc net_pins {net} {
   set pins {}
   foreach term [$net getITerms] {
@@ -134,7 +148,7 @@ set pad_cell $::env(HOLD_BUF_CELL)
 set added 0
 set resized 0
 set setup_rounds 0
-if {$corner eq "slow" && ($setup_before < 0 || $drv_before > 0)} {
+if {$corner eq "slow" && ($setup_before < $setup_margin || $drv_before > 0)} {
   incr setup_rounds
   set under 1
 }
@@ -162,7 +176,7 @@ while {$under > 0 && $rounds < 3} {
   global_route -start_incremental
   if {$setup_rounds > 0 && $rounds == 1} {
     repair_design -verbose
-    repair_timing -setup -skip_cell_moves -skip_placing_again -skip_buffer_removal -skip_remap \
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_buffer_removal -skip_remap \
       -skip_gate_cloning -skip_last_gasp -verbose
   }
   repair_timing -hold -hold_margin $margin {*}[env_var_or_empty DLT_HOLD_REPAIR_ARGS] -verbose
@@ -277,6 +291,10 @@ if {$corner eq "slow" && $setup_after < 0.0} {
   utl::error FLW 954 [format "The ECO takes %s setup slack at the slow corner to %.1f ps." $mode $setup_after]
 }
 
+unset_dont_touch [get_cells [dict keys $start_cells]]
+foreach inst $start_locked {
+  $inst setPlacementStatus PLACED
+}
 foreach object $held {
   $object setDoNotTouch 0
 }

@@ -510,7 +510,24 @@ class Netlist:
         return root
 
 
-def check_scan(layout, masters, results, require_chains):
+def scan_enable_loads(layout, masters):
+    """Pins on each net of the scan_en tree, by net name."""
+    netlist = Netlist(layout, masters)
+    counts = {}
+    queue = [netlist.ports.get("scan_en")]
+    while queue:
+        net = queue.pop()
+        if net is None or net in counts:
+            continue
+        loads = netlist.loads.get(net, [])
+        counts[net] = len(loads)
+        for inst, pin in loads:
+            if pin == "A" and netlist.passes(inst):
+                queue.append(netlist.pin_net.get((inst, "Y")))
+    return counts
+
+
+def check_scan(layout, masters, results, require_chains, start_loads=None):
     flops = {c["name"]: c["master"] for c in layout.components if FLOP_PATTERN.match(c["master"])}
     plain = [name for name, master in flops.items() if not SCAN_PATTERN.match(master)]
     if not flops or plain:
@@ -573,6 +590,7 @@ def check_scan(layout, masters, results, require_chains):
     enable_pins = set()
     buffers = 0
     widest = 0
+    inherited = 0
     queue = [enable]
     done = set()
     while queue:
@@ -581,7 +599,12 @@ def check_scan(layout, masters, results, require_chains):
             continue
         done.add(net)
         loads = netlist.loads.get(net, [])
-        widest = max(widest, len(loads))
+        # After an ECO, a net that the start layout already drove past the
+        # limit may stay so, as long as the ECO added no pin to it.
+        if start_loads is not None and len(loads) > MAX_SCAN_EN_FANOUT and len(loads) <= start_loads.get(net, -1):
+            inherited = max(inherited, len(loads))
+        else:
+            widest = max(widest, len(loads))
         for inst, pin in loads:
             if pin == "SE":
                 enable_pins.add(inst)
@@ -600,6 +623,8 @@ def check_scan(layout, masters, results, require_chains):
                         for root, counts in sorted(lengths.items()))
     text = "; ".join(faults[:5]) if faults else "%d chains, %s; scan_en through %d buffers, at most %d pins a net" % (
         len(chains), domains, buffers, widest)
+    if inherited:
+        text += "; up to %d pins on nets that the start layout drove so, none added" % inherited
     results.report("scan", not faults, text)
 
 
@@ -628,6 +653,8 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF files; default the platform's")
     parser.add_argument("--only", help="comma-separated checks: " + ",".join(CHECKS))
     parser.add_argument("--require-chains", action="store_true", help="fail while the chains are not stitched")
+    parser.add_argument("--start-def", help="start layout of an ECO: scan_en nets that it already drove past the "
+                        "limit may keep their pins, but gain none")
     args = parser.parse_args()
 
     chosen = args.only.split(",") if args.only else CHECKS
@@ -657,7 +684,8 @@ def main():
     if "macros" in chosen:
         check_macros(placed, masters, settings, results)
     if "scan" in chosen:
-        check_scan(placed, masters, results, args.require_chains)
+        start_loads = scan_enable_loads(Def(args.start_def, widths), masters) if args.start_def else None
+        check_scan(placed, masters, results, args.require_chains, start_loads)
     if "layers" in chosen:
         check_layers(placed, settings, results)
     if results.failed:

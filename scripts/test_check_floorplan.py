@@ -139,3 +139,34 @@ def test_faulty_chains_fail(tmp_path, variant, finding):
     assert result.returncode == 1, result.stdout
     assert failed_checks(result.stdout) == {"scan"}
     assert finding in result.stdout, result.stdout
+
+
+def run_scan_enable(start=None):
+    command = [
+        sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"),
+        "--placed-def", os.path.join(CASES, "scan_enable_wide.def"),
+        "--floorplan", os.path.join(CASES, "floorplan_cases.tcl"),
+        "--config", os.path.join(ROOT, "flow", "config.mk"),
+        "--only", "scan", "--require-chains",
+    ]
+    if start:
+        command += ["--start-def", os.path.join(CASES, "scan_enable_%s.def" % start)]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_scan_enable_limit_without_start_fails():
+    result = run_scan_enable()
+    assert result.returncode == 1
+    assert "drives 40 pins" in result.stdout
+
+
+def test_scan_enable_net_inherited_from_start_passes():
+    result = run_scan_enable("wide")
+    assert result.returncode == 0, result.stdout
+    assert "none added" in result.stdout
+
+
+def test_scan_enable_net_grown_since_start_fails():
+    result = run_scan_enable("narrow")
+    assert result.returncode == 1
+    assert "drives 40 pins" in result.stdout

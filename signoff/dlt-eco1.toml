@@ -12,13 +12,11 @@ def = "build/eco1/final/dlt.def"
 gds = "build/eco1/final/dlt.gds"
 
 # The ECO starts from v1.1's routed, hold-repaired and filled layout, and no
-# cell of it may move or go. Filler cells are the exception: the added cells
-# take their sites, and the refill puts smaller ones into the gaps beside them.
+# cell of it may move or go. The comparison leaves filler cells out, so the
+# fillers that the added cells replace need no exception.
 [frozen]
 start = "build/dlt/final/dlt.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells whose sites the added cells take, or that the refill splits around them"
 
 # Twice the estimates that the specification derives before the ECO
 # (Engineering change orders, Estimate)
