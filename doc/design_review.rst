@@ -223,3 +223,184 @@ netlist), ``scripts/check_floorplan.py`` and ``scripts/clock_report.py``.
      - A flush aborts the line in progress unless its beat 0 is already on
        the port.
      - ``+test=aborts``.
+
+First ECO (LOST_LINE, release 1.2)
+----------------------------------
+
+The change was reviewed twice before its patch was written. The first review
+read the requirements, the plan and the change's definition (cases E1 to E5).
+The second was made by a reviewer who had only the specification, the
+interface specification and the ECO plan with its glue logic, and tried to
+break the patch points, placement, clock and scan hook-up and the budgets
+(cases F1 to F9, and O1 to O3 for the points those documents could not
+settle). The lost-line bench test runs at the end of ``+test=overflow``,
+because sign-off takes at most twelve bench runs and v1.1 uses all of them,
+and ``+test=lost_line`` runs it alone. Its parts are named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - At depth 1, subchannel b's chunk 0 is dropped and logged, software
+       clears ``OVERFLOW``, and the same write's check entry is dropped two
+       cycles later. ``OVERFLOW`` sets again, but a write logged only at its
+       first drop ever leaves LOST_LINE clear. A flag shared with the missing
+       data phase would also block the log of a write that lost a phase and
+       then a word.
+     - high
+     - A write is logged at its first queue drop since the last clear, with a
+       per-entry flag that only a queue drop sets and that the clear and a
+       free entry reset. A drop in the cycle of the clear is logged after it.
+     - Lost-line test parts ``clear_sweep`` (a clear at every cycle from 14
+       before to 6 after the last beat, both outcomes seen) and
+       ``data_gaps``; the scoreboard's ``LOGGED`` = ``OVERFLOW`` check in
+       every run.
+   * - E2
+     - Chains 0 to 14 hold 1,022 or 1,023 flops and the floorplan check
+       allows one flop of difference, so 42 new flops in the nearest chain
+       fail it.
+     - medium
+     - The ECO script gives each chain its share (seven end at 1,026, eight
+       at 1,025) and inserts each flop after its chain's nearest member.
+     - ``scripts/check_floorplan.py`` on the ECO layout (``make
+       eco1-checks``), and ``make scan-sim`` on the ECO netlist.
+   * - E3
+     - STATUS runs on ``clk_banks``, while the gate table put the map control
+       behind the ingress gate. On an ingress leaf a check-entry drop after
+       the ingress gate closed is missed, and the cfg tree has every second
+       core edge only.
+     - high
+     - The new flops hang on ``clk_banks`` leaves that no local gate drives.
+       The banks gate's enable holds the units' busy terms, the register
+       request (``cfg_req``) and the reset. The gate table is corrected.
+     - Lost-line test part ``idle_gates`` with ``FORCE_ON`` clear (gates
+       closed before a drop, with DFI idle and reads going on, and before a
+       clear), and the clock report on the ECO layout.
+   * - E4
+     - The v1.1 bench's register-error test and the model's test expect
+       SLVERR at 0x024, so the patched design fails its first access check.
+       Seen: ``read of 024: response 0, expected 2`` from the v1.1 bench on
+       the patched RTL.
+     - medium
+     - The bench and model patches move 0x024 to the read-only checks. The
+       v1.1 bench stays as it is.
+     - ``+test=basic`` (``register_errors``) of the patched bench and
+       ``model/test_model.py`` of the patched model.
+   * - E5
+     - A LOST_LINE read served after a pending write of 1 to
+       ``STATUS.OVERFLOW`` returns 0, which a scoreboard built on the
+       same-register overlap rule flags.
+     - low
+     - A read that overlaps a write returns, for every register that the
+       write changes, its value before or after the write.
+     - Lost-line test part ``drops_in_a_row`` (a read forked with the clear
+       at the same cfg edge or one apart, old value or 0 accepted, nothing
+       else).
+   * - F1
+     - An entry taken again in the cycle that it retires would keep its
+       logged flag, and a second logged write in it would not count.
+     - none
+     - No fault: the ingress stages a write only into an entry whose busy
+       register is 0, so an entry is free for at least one cycle, and the
+       flag is cleared in every cycle that its entry is free.
+     - Assertions ``a_free_tag_a`` and ``a_free_tag_b`` of the tracker in
+       every bench run, and ``drops_in_a_row`` (rows of eight pairs).
+   * - F2
+     - With pairs four cycles apart, one pair's check entries were said to
+       reach the check bank in the cycle of the next pair's chunk 0, so two
+       writes of one subchannel would be logged in one cycle.
+     - none
+     - No fault: a check entry travels with its write's chunk 3 under the
+       same tag, so each cycle's arrivals of a subchannel belong to one
+       write. The specification's wording ("four cycles later") is corrected.
+     - Assertions ``a_one_write_a`` and ``a_one_write_b`` of the log in every
+       bench run, and the exact ``COUNT`` check of ``+test=overflow``.
+   * - F3
+     - If the map control sat behind the ingress gate, a clear after DFI went
+       idle would get no ``clk_banks`` edge and LOST_LINE would keep its value.
+     - high if so
+     - The map control is on ``clk_banks``, and the banks gate's enable holds
+       ``cfg_req`` directly, so every register access gets its edge.
+     - ``idle_gates`` (clear after 40 idle cycles with ``FORCE_ON`` clear).
+   * - F4
+     - Nearest-leaf hook-up with no load limit could put all 42 flops on one
+       leaf, or on an SRAM clock leaf that runs 40 ps early.
+     - medium
+     - Leaves driving SRAM clock pins are excluded, and a leaf takes at most
+       three new flops (17 leaves are used).
+     - Clock report on the ECO layout (insertion, skew, macro offsets).
+   * - F5
+     - Nearest ``scan_en`` net with no limit would give one net 40 to 60
+       loads.
+     - medium
+     - A ``scan_en`` net takes new flops only while it has fewer than 24
+       loads, the fanout of the v1.1 tree.
+     - ``scripts/check_floorplan.py --start-def`` on the ECO layout, which
+       fails a net that the ECO takes past 32 pins.
+   * - F6
+     - The repair could resize or move v1.1 cells, and nothing repaired
+       slew and capacitance of long new nets.
+     - medium
+     - Every v1.1 cell and every v1.1 net that the ECO leaves unchanged is
+       held during the repair, v1.1 cells are locked for legalization, and
+       design rules and setup are repaired on the placement before routing,
+       then hold in four sessions. The scripts stop if a v1.1 cell changed.
+     - Sign-off's ``frozen`` and ``placement`` checks, and the checks inside
+       ``flow/eco1.tcl`` and ``flow/eco1_repair.tcl``.
+   * - F7
+     - One filler per added cell underestimates the fillers removed.
+     - low
+     - The estimate counts sites and filler widths (Engineering change
+       orders, Estimate in the specification).
+     - Sign-off's ``frozen`` figures against the goals.
+   * - F8
+     - The new SI segments join flops on other subtrees and were not in the
+       hold budget.
+     - low
+     - Hold is repaired in shift and functional mode at both corners.
+     - Sign-off's ``slack`` check in both modes, ``make scan-sim`` on the ECO
+       netlist.
+   * - F9
+     - The stated core budget left out derates and skew (about 80 ps too
+       generous).
+     - low
+     - The budgets are stated with the derate and skew terms.
+     - Sign-off's ``slack`` check at SS.
+   * - B3
+     - Sign-off's mutant check on the patched design left a mutant alive
+       that gives one queue's drops of one tracker entry to the entry of the
+       same tag on the other subchannel. The lost-line test dropped words in
+       one half under one burst order, so it never reached that queue and
+       entry.
+     - medium
+     - None in the design. The bench gained the part ``drop_owner``: rows of
+       pairs in each half, with a and then b as the younger write, under
+       every ``BURST_ORDER`` rotation, with tracker entries shifted between
+       the subchannels, and an exact ``SLOT`` and ``COUNT`` after each row.
+     - ``+test=overflow`` (fails on the mutant with ``LOST_LINE 0008810d,
+       expected 0007810d``), and sign-off's ``mutants`` check.
+   * - O1
+     - Whether v1.1 sets ``OVERFLOW`` from the drop record or the drop.
+     - open then
+     - Settled: both ``OVERFLOW`` and the log take the registered drop
+       records, in the same cycle.
+     - Scoreboard's ``LOGGED`` = ``OVERFLOW`` check.
+   * - O2
+     - The read patch is skipped while APPLYING is 1.
+     - open then
+     - Settled: v1.1 holds every read until APPLYING falls, so a LOST_LINE
+       read during APPLY waits and then returns the log. Noticed: for the
+       same reason ``PROBE_STATUS.APPLYING`` can never read 1, which the
+       interface specification does not say (v1.1, left as it is).
+     - Not covered by a test of its own.
+   * - O3
+     - The order of the patched read bits is set by the ECO script.
+     - open then
+     - Sign-off's equivalence of the ECO layout with the patched RTL.
+     - Sign-off's ``equiv`` check.

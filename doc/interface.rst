@@ -486,7 +486,8 @@ W in either order) and one read at a time. ``bresp`` and ``rresp`` are OKAY
 
 * A write with ``wstrb`` other than 4'hF gets SLVERR.
 * An unmapped address reads 0 with SLVERR and is written with SLVERR.
-* A write to a read-only register (PROBE_STATUS, PROBE_MISSING) gets SLVERR.
+* A write to a read-only register (LOST_LINE, PROBE_STATUS, PROBE_MISSING)
+  gets SLVERR.
 * A map register can be written only while ``STORE_EN`` = 0, ``BUSY`` = 0
   and ``APPLYING`` = 0. Otherwise the write gets SLVERR. Here and for APPLY,
   ``BUSY`` is the registered value that ``STATUS.BUSY`` reads, which is the
@@ -564,6 +565,15 @@ Register map
      - map
      - 0
      - Bit i is U[i][32].
+   * - 0x024
+     - LOST_LINE
+     - RO
+     - 0
+     - Added in release 1.2, unmapped before. [8:0] ``SLOT``, the slot of
+       the staged write that was logged last. [15] ``LOGGED``, set with it.
+       [31:16] ``COUNT``, the number of writes logged since the last clear,
+       saturating at 0xFFFF. Cleared with ``STATUS.OVERFLOW`` (see Lost-line
+       log below).
    * - 0x080 + 4i
      - U_ROW_i, i = 0 to 31
      - map
@@ -605,6 +615,58 @@ Register map
 The reset values cannot enable stores, because a ``WINDOW_MASK`` of 0 fails
 the check on ``STORE_EN``. Software writes the map, or lets the probe apply
 it, and then sets ``STORE_EN``.
+
+Lost-line log
+-------------
+
+``STATUS.OVERFLOW`` says only that some staged write lost an SRAM word to a
+full write queue. LOST_LINE, added in release 1.2, names the line. A staged
+write is logged at the first of its nine SRAM writes that is dropped for a
+full queue since the last clear of the register, so it counts once in each
+clear interval however many of its words are dropped. Logging a write loads
+its slot into ``SLOT``, sets ``LOGGED`` and adds one to ``COUNT``. Only a
+queue drop logs a write. A missing data phase (``DATA_GAP``) does not, and a
+write that lost a data phase and then loses a word to a full queue is logged
+at that drop. The chunk of a missing data phase is never written, so only the
+write's other SRAM writes can be dropped. A write that is superseded or
+cancelled still makes its SRAM writes, and is logged like any other.
+
+Writing 1 to ``STATUS.OVERFLOW`` clears the whole register in the same core
+cycle as the bit. A drop in the cycle of that clear is logged after it, as
+``OVERFLOW`` itself stays set, so the register then holds that cycle's writes
+alone. A write whose drops fall on both sides of a clear is logged once before
+it and once after it. ``LOGGED`` and ``STATUS.OVERFLOW`` are therefore set and
+cleared in the same core cycles, and two reads with no drop and no clear
+between them return the same value.
+
+All the queue drops of one core cycle belong to one write, because every queue
+that drops in that cycle drops the younger of the same two arrivals, so at
+most one write is logged in a cycle. Should a write of each subchannel be
+logged in one cycle, both count and ``SLOT`` takes the younger in decode
+order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Case
+     - LOST_LINE afterwards
+   * - First queue drop of a write, no clear in the cycle
+     - ``SLOT`` = its slot, ``LOGGED`` = 1, ``COUNT`` + 1 (held at 0xFFFF)
+   * - A later drop of a write already logged since the last clear
+     - unchanged
+   * - Write of 1 to ``STATUS.OVERFLOW``, no drop in the cycle
+     - 0
+   * - Write of 1 to ``STATUS.OVERFLOW`` and a drop in the same cycle
+     - ``SLOT`` = slot of that write, ``LOGGED`` = 1, ``COUNT`` = 1
+   * - Drop of a write logged before a clear, after that clear
+     - logged again (``COUNT`` + 1)
+   * - Write of 0 to ``STATUS.OVERFLOW``, any write to LOST_LINE
+     - unchanged (the LOST_LINE write gets SLVERR)
+   * - ``STORE_EN`` from 1 to 0
+     - unchanged
+   * - Core reset
+     - 0
 
 Signature probe
 ===============
@@ -763,8 +825,12 @@ Status bits and register accesses
 
 A sticky bit that is set by an event in the same cycle as a write of 1 to it
 stays set. A read and a write that are both pending on AXI are served one at
-a time in either order, so a read that overlaps a write to the same register
-returns the old or the new value.
+a time in either order. A read overlaps a write when the span from its AR
+handshake to its R handshake meets the span from the write's first AW or W
+handshake to its B handshake. A read that overlaps a write therefore returns, for
+every register that the write changes, its value before or after the write.
+A read of LOST_LINE that overlaps a write of 1 to ``STATUS.OVERFLOW`` may
+return either (from release 1.2, where LOST_LINE exists).
 
 Resets
 ======

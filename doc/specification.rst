@@ -22,7 +22,8 @@ write is unswizzled back to its physical address and transposed into word
 order on the way into the buffer.
 
 The block is implemented flat in ASAP7 at 1.066 GHz, with 23 SRAM macros and
-66,432 placed cells in run R8 (the plan had about 50,000). Everything that
+80,554 standard cells in the routed block of release 1.1 (run R11), 58,177
+of them from synthesis (the plan had about 50,000 placed). Everything that
 is seen at its ports and registers is given in the interface specification.
 This document explains how the design carries it out, and derives the sizes,
 margins and floorplan.
@@ -64,7 +65,7 @@ Units
      - Request FIFO from the cmp clock, slot lookup, bank claims, beat
        assembly, and the response FIFO back to the cmp clock.
    * - Map control and AXI slave
-     - ingress and cfg
+     - banks and cfg
      - Control, status and the map bus that writes the map tables, which sit
        next to their users.
    * - Clock control
@@ -336,7 +337,8 @@ The line on subchannel b never becomes valid and ``STATUS.OVERFLOW`` is set,
 while a's line completes. Had beat 1 been offered in cycle 0, the pair would
 have passed, so whether a given pair loses a write depends on the beat
 parity. A few pairs in a row reach it. The check entries can be lost in the
-same way four cycles later, under a granted beat of either kind. The read
+same way in cycle 3, where each travels with its write's chunk 3 under the
+same tag, under a granted beat of either kind. The read
 engine only keeps this pace while the response FIFO has room, so the traffic
 starts with an empty response FIFO and ``cmp_rsp_ready`` held at 1.
 
@@ -468,14 +470,14 @@ goes around the keep-out.
      - Clocks
    * - ``u_gate_ingress``
      - south band, west of the keep-out
-     - Both ingresses, both unswizzles and their table, the probe, the map
-       control
+     - Both ingresses, both unswizzles and their table, the probe
    * - ``u_gate_xbar``
      - south band, centre
      - The crossbar
    * - ``u_gate_banks``
      - macro band, centre channel
-     - The bank scheduler and the 18 bank SRAM clocks
+     - The bank scheduler, the map control with CTRL and STATUS, and the
+       18 bank SRAM clocks
    * - ``u_gate_read``
      - north band
      - The core side of the read gather and the write clocks of the
@@ -495,7 +497,8 @@ prints planned against routed arrival for each gate.
 
 A gate's enable is the OR of the command-active flag (ingress gate only),
 registered hold terms from the units' busy outputs, ``CTRL.FORCE_ON``, map
-activity, and the synchronized reset. Synthesis adds local gates behind the
+activity (a register request from the AXI slave, or the probe's apply, on
+every gate but the read side's), and the synchronized reset. Synthesis adds local gates behind the
 regional ones. At least 90% of flops sit behind a regional or local gate. Only
 these run free: the command registers, the wake-up logic, the reset
 synchronizers and the core reset delay, the divider's toggle register, and
@@ -1074,6 +1077,68 @@ nearest, so the block is built with ``WQ_DEPTH`` = 1. The difference between
 P2 and P3 is the timing fix described under Map and probe and two smaller
 ones in the bank read mux and the compute port.
 
+From synthesis to the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 (run R11) grows from 58,177 standard cells after synthesis to
+80,554 in the routed block. The table counts, for each stage, the cells that
+its DEF adds and removes, by the names that the flow's steps give them
+(``scripts/cell_growth.py`` on the stage DEFs of a rebuild of b00e1f2, which
+gave R11's counts at every stage it recorded: 66,432 placed, 2,956 cells in
+the last hold repair, 80,554 routed). Taps, fillers and the macros are left
+out. Hold buffers are the largest share, 13,715 cells or 17% of the block,
+and the place to start a later area and power job.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - Stage
+     - Cells
+     - Change
+     - Added and removed
+   * - Synthesis
+     - 58,177
+     -
+     - 15,925 registers among them
+   * - Floorplan
+     - 58,350
+     - +173
+     - tie cells for unused macro inputs; the scan swap replaces each flop by
+       its scan twin without adding a cell
+   * - Placement
+     - 66,432
+     - +8,082
+     - 6,121 timing repair buffers, 1,229 scan chain and ``scan_en``
+       buffers, 851 port buffers (486 in, 365 out), 216 load-splitting
+       buffers; 311 synthesized cells, 16 tie cells and 8 repair buffers
+       removed
+   * - Clock tree and its repair
+     - 75,846
+     - +9,414
+     - 9,007 hold buffers, 819 timing repair buffers, 667 cells of logic
+       rebuilt by the repair, 403 clock tree buffers, 214 cloned clock gates,
+       60 trunk and root cells; 1,089 repair buffers, 571 synthesized cells,
+       66 load-splitting and 30 scan buffers removed
+   * - Global routing repair
+     - 77,598
+     - +1,752
+     - hold buffers
+   * - Detailed routing
+     - 77,598
+     - 0
+     -
+   * - Hold ECO on the routed layout
+     - 80,554
+     - +2,956
+     - hold buffers
+
+The routed block then holds 55,215 cells that synthesis made (55,547 with the
+tie cells), 13,715 hold buffers, 5,856 timing repair buffers and 667 rebuilt
+cells, 2,106 inferred clock gates (1,892 of the 1,902 that synthesis inferred, and
+214 clones that the tree builder made), 1,199 scan buffers, 851 port buffers, 463 clock tree,
+trunk and root cells, and 150 load-splitting buffers.
+
 Port budgets
 ------------
 
@@ -1112,3 +1177,185 @@ Threshold voltages
 Flops and the clock tree are LVT. RVT and SLVT are allowed, with SLVT at most
 32% of cells. The port drivers in the limits are RVT cells, so the RVT
 library stays loaded.
+
+Engineering change orders
+=========================
+
+Release 1.1 (commit b00e1f2, run R11) is the frozen base. A later functional
+change is made as an ECO on its routed database, so that the block keeps its
+placement, clock trees and routing and only the change is added. The v1.1
+RTL, testbench, constraints and flow scripts stay as they are, and
+``make signoff`` still rebuilds and signs off v1.1 exactly as R11 did. This
+section describes how the first ECO (LOST_LINE, release 1.2) is made. The next
+one should follow the same steps.
+
+Method
+------
+
+The RTL and bench changes are patches in ``eco/``. Make applies them to a
+copy of ``rtl/``, ``tb/`` and ``model/`` in the build folder, and the patched
+RTL is synthesized with v1.1's synthesis script. That netlist is what the ECO
+layout is proved equal to. No tool computes a functional patch, so the logic
+to add is written once more as a small module (``eco/delta.sv``), whose
+inputs and outputs are nets of the v1.1 netlist. It instantiates the new RTL
+module itself, so the added log is the same text as in the patched RTL, and
+only the glue at the patch points is written by hand. Synthesis maps it with
+the same libraries and cell limits, without clock gating.
+
+The ECO script (``flow/eco1.tcl``) then works on v1.1's routed, hold-repaired
+and filled database:
+
+1. It finds the patch points by query, by their register names.
+2. It removes the filler cells, creates the added cells and connects them to
+   the patch points, and moves the 27 patched D inputs to their new nets.
+3. It places each added cell at the mean location of the pins it connects to,
+   and legalizes with every v1.1 cell locked, so that no v1.1 cell moves.
+4. It hangs each added flop on the nearest ``clk_banks`` leaf that no local
+   gate drives and that clocks no SRAM, at most three new flops a leaf. It
+   swaps each flop to its scan twin, stitches it into a core chain, and
+   connects ``SE`` to the nearest ``scan_en`` net that has fewer than 24
+   loads, the fanout of the v1.1 tree.
+5. It repairs design rules and setup on the placement, with every v1.1 cell
+   and every v1.1 net that the ECO leaves unchanged held, so that only added
+   cells are sized and only added or patch-point nets are buffered.
+6. It routes the new and changed nets incrementally and fills again.
+
+Then ``flow/eco1_repair.tcl`` repairs hold in each mode at the fast corner
+and setup to a 30 ps margin at the slow one, on extracted wires, one mode and
+corner a session, again with every v1.1 cell held. Each step stops with an
+error if a v1.1 cell has changed master, place or orientation.
+
+Patch points
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Patch point
+     - Registers (v1.1 names)
+     - Use
+   * - Drop records
+     - ``u_banks.*.u_queue.dropped``, ``dropped_sub``, ``dropped_tag`` of the
+       ten write queues
+     - the tracker's queue drops, one cycle after the arrival
+   * - Tracker entries
+     - ``u_banks.u_tracker.busy``, ``slot``, ``older``
+     - entry in use, slot of the write, decode order of a and b
+   * - STATUS clear
+     - ``u_axi.cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wstrb``,
+       ``cfg_wdata[1]``, ``u_map_control.cfg_ack``
+     - a write of 1 to ``STATUS.OVERFLOW``
+   * - Read data and response
+     - D inputs of ``u_map_control.cfg_rdata`` (26 bits) and ``cfg_error``,
+       with ``read_wait`` and the probe's ``applying``
+     - a served read of 0x024 returns the log with OKAY
+   * - Reset
+     - the synchronized core reset of the bank scheduler
+     - clears the log
+   * - Clock
+     - ``clk_banks`` leaves, behind the banks gate only
+     - the 42 added flops
+
+The added flops are the 16 per-entry flags, ``SLOT``, ``LOGGED`` and
+``COUNT``. They sit on ``clk_banks`` because STATUS does: the map control runs
+behind the banks gate, and its enable is open for every drop (the queues are
+busy), every register access and every reset. An ingress leaf would miss a
+check-entry drop after the ingress gate has closed, and the cfg tree has only
+every second core edge.
+
+Scan
+----
+
+Chains 0 to 14 hold 1,023 flops (chains 0 to 9) or 1,022 (10 to 14) in v1.1,
+and the floorplan check holds the chains of a domain within one flop of each
+other. The 42 flops are therefore spread so that seven chains end with 1,026
+flops and eight with 1,025: three go into each of seven of the chains 0 to 9,
+two into each of the other three, and three into each of chains 10 to 14.
+Each flop goes where its chain passes nearest, between two neighbours in
+chain order, and the ECO writes a new chain table for the scan simulation.
+
+New paths and budgets
+---------------------
+
+The budgets are taken at SS with the 5% derates and the uncertainty of the
+limits, as for the regional enables. A banks register launches at about
+330 ps and captures at about the same latency, with about 145 ps of common
+trunk, so a banks-to-banks path has 938 - 330 x 1.05 + 330 x 0.95 - 28 +
+0.1 x 145 = 892 ps, less the leaf skew, the clock-to-output (about 63 ps) and
+the setup. A clear launched by a cfg register at up to 420 ps has 938 - 441 +
+313 - 28 + 3 = 785 ps, less about 65 ps for the register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Path
+     - Clocks
+     - Budget
+   * - Drop records to the flags, ``COUNT`` and ``SLOT``
+     - core to core
+     - about 830 ps, over the macro band: the ten queues sit in five
+       channels from x = 26 to 233 um
+   * - Tracker slot and order to ``SLOT``
+     - core to core
+     - the same, one 16-to-1 select and a 2-to-1 select
+   * - AXI request registers to the flags, ``COUNT`` and ``SLOT`` (clear)
+     - cfg to core
+     - about 720 ps, from the north-west AXI registers, as for
+       ``STATUS.OVERFLOW`` today
+   * - Log, ``read_wait`` and request to ``cfg_rdata`` and ``cfg_error``
+     - core and cfg to core
+     - about 830 ps, as the v1.1 read path
+   * - New SI segments in and out of the added flops
+     - test (shift), and core in func
+     - hold only: they join flops on other leaves, so hold is repaired in
+       shift and functional mode at both corners
+   * - Hold on all of them
+     - both corners
+     - repaired in the ECO's last stage against the 8 ps uncertainty, to
+       v1.1's margin of 14 ps
+
+Estimate
+--------
+
+The estimate is derived before the ECO runs, and the ECO's goals in its
+sign-off configuration allow twice each figure.
+
+The added logic synthesizes to 578 cells, 42 of them flops, with a mean width
+of about 7.8 sites (0.42 um). Hold repair on the short paths from the drop
+records and the request registers may add about a hundred buffers, so about
+680 cells are placed. They go into sites that filler cells held. The v1.1
+layout has 119,276 fillers with a mean width of 11.3 sites, and a free site
+lies in a filler of 18.8 sites on average, most of them DECAPx10. An added
+cell therefore takes the place of about 1.4 fillers, and the refill puts about
+four smaller ones into the two gaps beside it (a 9-site gap takes a DECAPx2, a
+FILLER and a FILLERxp5). Cells placed side by side share gaps, so these are
+upper figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Figure
+     - Derivation
+     - Estimate
+     - Goal
+   * - ``cells_added``
+     - 578 added, 100 hold buffers, 4 new fillers for each of the 680
+     - 3,400
+     - 6,800
+   * - ``cells_removed``
+     - 1.4 fillers under each of the 680 placed cells, fillers only
+     - 950
+     - 1,900
+   * - ``nets_rerouted``
+     - 578 new nets, 295 patch-point nets that gain a load, 27 patched D
+       inputs, about 40 clock leaves and ``scan_en`` nets, 84 chain segments,
+       and half as many again for the neighbours that the router rips up
+     - 1,500
+     - 3,000
+   * - ``cells_moved``
+     - every v1.1 cell is locked during legalization
+     - 0
+     - 0

@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-24 02:27:38.598643789 +0000
-+++ b/tb/README.rst	2026-12-24 02:27:38.604612733 +0000
-@@ -48,6 +48,16 @@
+--- a/tb/README.rst	2026-12-24 03:50:04.178409470 +0000
++++ b/tb/README.rst	2026-12-24 03:50:04.186718994 +0000
+@@ -48,6 +48,25 @@
  that reads not valid must come with ``STATUS.OVERFLOW``. Everywhere else the line must be
  valid and ``OVERFLOW`` must stay clear.
  
@@ -15,22 +15,31 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +which writes lost a word, the value is exact: ``COUNT`` is the number of lost lines and
 +``SLOT`` the slot of the last of them in decode order. A core reset clears the log.
 +
++A drop is logged against the tracker entry that owns the dropped word, and every queue
++compares each entry's subchannel and tag on its own. The lost-line run therefore makes
++every queue drop for both subchannels: rows of pairs in each half, first with b and then
++with a as the younger write, under each of the four word pairs in chunk 0. A lone write
++on a to the other half before each row moves a's entries one place against b's, so an
++entry of the wrong subchannel holds another slot, and its write has not been logged.
++Logging that entry, as well as or in place of the right one, changes ``COUNT`` or
++``SLOT``.
++
  AXI outputs are taken at the core edge that is a cfg edge, before that edge updates the
  core flops. AXI ready must be low from 6 core cycles after ``rst_core_n`` falls until a core
  cycle after it rises, and ``cmp_req_ready`` from 9 core cycles after. In a cmp reset,
-@@ -59,7 +69,10 @@
+@@ -59,7 +78,10 @@
  ----
  
  Every run gets ``+period_ns`` of ``clk_core`` last. ``clk_cmp`` is 1.25 ns, at a random
 -phase. Each run takes under a second in Verilator, and the twelve about 5 s together.
-+phase. Each run takes under a second in Verilator, and the twelve about 6 s together.
++phase. Each run takes under a second in Verilator, and the twelve about 7 s together.
 +Sign-off takes twelve runs at most, and all twelve are in use, so the lost-line run has
 +no entry of its own and runs at the end of the overflow run. ``+test=lost_line`` runs it
 +alone.
  
  ==================================  ==============================================================
  run                                 covers
-@@ -101,8 +114,20 @@
+@@ -101,8 +123,22 @@
                                      ``STATUS.OVERFLOW``, lost lines reading not valid, and only
                                      the younger line of a pair lost; pairs a phase apart with a
                                      ahead and then b ahead, where only the one decoded second may
@@ -49,13 +58,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                                    word, and a lone write missing a phase (``DATA_GAP`` only,
 +                                    log 0); drops and clears after 40 idle cycles; refused writes
 +                                    to ``LOST_LINE``, a write of 0 to ``OVERFLOW`` and a store
-+                                    disable that leave it, and a core reset that clears it
++                                    disable that leave it, and a core reset that clears it; rows
++                                    of pairs in both halves, with a and then b as the younger
++                                    write, under every word pair in chunk 0, each logged exactly
  ``+test=inflight +seed=7``          WRP and store disable between a write's decode and its last
                                      SRAM write at ``WR_LAT`` 63; ``STATUS.BUSY``; the 20-cycle
                                      valid rule at ``WR_LAT`` 63 and 9; full-rate writes at
 diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
---- a/tb/dlt_tb_env.sv	2026-12-24 02:27:38.599014304 +0000
-+++ b/tb/dlt_tb_env.sv	2026-12-24 02:27:38.605260678 +0000
+--- a/tb/dlt_tb_env.sv	2026-12-24 03:50:04.179764862 +0000
++++ b/tb/dlt_tb_env.sv	2026-12-24 03:50:04.187583025 +0000
 @@ -108,6 +108,17 @@
      longint    last_cmd_phase [2];
      bit        burst_starts [2][longint];
@@ -287,7 +298,7 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
            reg_write(A_STATUS, 32'hF);
          end
          note($sformatf("pairs with %s a phase ahead: %0d lines of a and %0d of b lost", lead ? "b" : "a",
-@@ -1996,6 +2083,343 @@
+@@ -1996,6 +2083,412 @@
        end
      endtask
  
@@ -296,9 +307,10 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
 +    // lost-line log
 +
 +    int reader_slots [$];
-+    int a_slots [$];
-+    int b_slots [$];
-+    bit b_lost [$];
++    int older_slots [$];
++    int younger_slots [$];
++    bit younger_lost [$];
++    int younger_sub;
 +    int taken_slots [$];
 +
 +    // Tallies of the lost-line tests. They are members and are zeroed by a function,
@@ -311,6 +323,8 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
 +    int          raced_new;
 +    int          gap_logged;
 +    int          gate_drops;
++    int          lost_of_a;
++    int          lost_of_b;
 +    logic [31:0] kept_log;
 +
 +    function void clear_tallies();
@@ -321,6 +335,8 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
 +      raced_new = 0;
 +      gap_logged = 0;
 +      gate_drops = 0;
++      lost_of_a = 0;
++      lost_of_b = 0;
 +      kept_log = 32'h0;
 +    endfunction
 +
@@ -341,60 +357,66 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
 +      slot = -1;
 +    endtask
 +
-+    // Pairs on a and b in the same phase, spacing phases apart, to fresh slots of the
-+    // readers' half, while the readers hold its banks. At WQ_DEPTH 1 only b's writes can
-+    // lose a word. The last b write takes last_enable.
++    // Pairs on a and b, spacing phases apart, to fresh slots of the readers' half, while
++    // the readers hold its banks. At WQ_DEPTH 1 only the younger write of a pair can lose a
++    // word. With younger 1 both are in the same phase and b is decoded second. With younger
++    // 0, b goes a phase ahead with its burst in phase 1, so a is decoded second and its
++    // chunks still meet b's at the banks. The younger write of the last pair takes
++    // last_enable.
 +    task start_pairs(int pairs, int spacing, int reads, logic [7:0] last_enable, int lead,
-+                     output longint first);
++                     output longint first, input int younger = 1);
 +      longint cmd_phase;
 +      taken_slots = reader_slots;
-+      a_slots.delete();
-+      b_slots.delete();
-+      b_lost.delete();
-+      first = write_slot(0, next_free_phase() + lead, $urandom_range(1));
++      younger_sub = younger;
++      older_slots.delete();
++      younger_slots.delete();
++      younger_lost.delete();
++      if (younger == 1) first = write_slot(0, next_free_phase() + lead, $urandom_range(1));
++      else first = write_slot(0, next_free_phase() + lead, 0) + (1 - wr_lat % 2);
 +      repeat (reads) void'(read_pa(reader_pa()));
 +      for (int j = 0; j < pairs; j++) begin
-+        logic [31:0] xa;
-+        logic [31:0] xb;
-+        int          slot_a;
-+        int          slot_b;
-+        fresh_coords(0, xa, slot_a);
-+        fresh_coords(1, xb, slot_b);
-+        if (slot_a < 0 || slot_b < 0) begin
++        logic [31:0] x_old;
++        logic [31:0] x_young;
++        int          slot_old;
++        int          slot_young;
++        longint      p = first + spacing * j;
++        fresh_coords(1 - younger, x_old, slot_old);
++        fresh_coords(younger, x_young, slot_young);
++        if (slot_old < 0 || slot_young < 0) begin
 +          fail("lost line: no fresh slot left in the half");
 +          return;
 +        end
-+        issue_write(0, K_WR, xa, 0, first + spacing * j, random_line(), 8'hFF, 1, 1, 0, cmd_phase);
-+        issue_write(1, K_WR, xb, 0, first + spacing * j, random_line(), j == pairs - 1 ? last_enable : 8'hFF,
-+                    1, 1, 0, cmd_phase);
-+        a_slots.push_back(slot_a);
-+        b_slots.push_back(slot_b);
++        issue_write(1 - younger, K_WR, x_old, 0, p, random_line(), 8'hFF, 1, 1, 0, cmd_phase);
++        issue_write(younger, K_WR, x_young, 0, younger == 1 ? p : p + 1, random_line(),
++                    j == pairs - 1 ? last_enable : 8'hFF, 1, 1, 0, cmd_phase);
++        older_slots.push_back(slot_old);
++        younger_slots.push_back(slot_young);
 +      end
 +    endtask
 +
-+    // Every line of a must be valid. A line of b reads not valid when it lost a word.
++    // Every older line must be valid. A younger line reads not valid when it lost a word.
 +    task collect_pairs(string where);
 +      int ids [$];
 +      drain();
-+      foreach (a_slots[i]) ids.push_back(read_pa(pa_of_slot(cur_map, 9'(a_slots[i]))));
-+      foreach (b_slots[i]) ids.push_back(read_pa(pa_of_slot(cur_map, 9'(b_slots[i]))));
++      foreach (older_slots[i]) ids.push_back(read_pa(pa_of_slot(cur_map, 9'(older_slots[i]))));
++      foreach (younger_slots[i]) ids.push_back(read_pa(pa_of_slot(cur_map, 9'(younger_slots[i]))));
 +      drain();
-+      foreach (a_slots[i])
++      foreach (older_slots[i])
 +        if (read_status[ids[i]] != ST_VALID)
-+          fail($sformatf("%s: line of slot %0d from subchannel a, the older of its pair, reads status %0d",
-+                         where, a_slots[i], read_status[ids[i]]));
-+      foreach (b_slots[i]) b_lost.push_back(read_status[ids[a_slots.size() + i]] != ST_VALID);
++          fail($sformatf("%s: line of slot %0d from subchannel %s, the older of its pair, reads status %0d",
++                         where, older_slots[i], younger_sub ? "a" : "b", read_status[ids[i]]));
++      foreach (younger_slots[i]) younger_lost.push_back(read_status[ids[older_slots.size() + i]] != ST_VALID);
 +    endtask
 +
 +    function int lost_count(int upto);
 +      int n = 0;
-+      for (int i = 0; i < upto; i++) if (b_lost[i]) n++;
++      for (int i = 0; i < upto; i++) if (younger_lost[i]) n++;
 +      return n;
 +    endfunction
 +
 +    function int last_lost_slot(int upto);
 +      int slot = 0;
-+      for (int i = 0; i < upto; i++) if (b_lost[i]) slot = b_slots[i];
++      for (int i = 0; i < upto; i++) if (younger_lost[i]) slot = younger_slots[i];
 +      return slot;
 +    endfunction
 +
@@ -412,19 +434,19 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
 +          logic [31:0] d;
 +          logic [31:0] word;
 +          start_pairs(1, 8, 80, 8'hFF, 30, first);
-+          word = log_word(1, b_slots[0]);
++          word = log_word(1, younger_slots[0]);
 +          wait_until_cycle(last_data_cycle(first) + offset);
 +          reg_write(A_STATUS, 32'h2);
 +          collect_pairs("clear sweep");
 +          read_lost_line("clear sweep", value, d);
 +          note($sformatf("clear sweep at %0d: LOST_LINE %h, STATUS %h, line of b %s", offset, value, d,
-+                         b_lost[0] ? "lost" : "valid"));
++                         younger_lost[0] ? "lost" : "valid"));
 +          if (value != 0 && value != word)
 +            fail($sformatf("clear sweep: LOST_LINE %h after the clear, expected 0 or %h", value, word));
-+          if (!b_lost[0] && (value != 0 || d[S_OVERFLOW]))
++          if (!younger_lost[0] && (value != 0 || d[S_OVERFLOW]))
 +            fail($sformatf("clear sweep: line of b valid, but LOST_LINE %h and STATUS %h", value, d));
 +          if (value != 0) logged_after = logged_after + 1;
-+          if (value == 0 && b_lost[0]) cleared_before = cleared_before + 1;
++          if (value == 0 && younger_lost[0]) cleared_before = cleared_before + 1;
 +          check_status("clear sweep");
 +        end
 +      note($sformatf("clear sweep: %0d lost lines logged after the clear, %0d lost before it",
@@ -494,9 +516,9 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
 +        collect_pairs("data gap");
 +        read_lost_line("data gap", value, d);
 +        note($sformatf("data gap: LOST_LINE %h, STATUS %h", value, d));
-+        if (!b_lost[0]) fail("data gap: line with a missing data phase reads valid");
-+        if (value != 0 && value != log_word(1, b_slots[0]))
-+          fail($sformatf("data gap: LOST_LINE %h, expected 0 or %h", value, log_word(1, b_slots[0])));
++        if (!younger_lost[0]) fail("data gap: line with a missing data phase reads valid");
++        if (value != 0 && value != log_word(1, younger_slots[0]))
++          fail($sformatf("data gap: LOST_LINE %h, expected 0 or %h", value, log_word(1, younger_slots[0])));
 +        if (value != 0) gap_logged = gap_logged + 1;
 +        check_status("data gap");
 +      end
@@ -534,7 +556,7 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
 +        wait_cycles(40);
 +        read_lost_line("clock gates", value, d);
 +        expect_log("clock gates", value, lost_count(1), last_lost_slot(1));
-+        if (b_lost[0]) gate_drops = gate_drops + 1;
++        if (younger_lost[0]) gate_drops = gate_drops + 1;
 +
 +        // clear with everything idle, and again with only reads going on
 +        wait_cycles(40);
@@ -542,7 +564,7 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
 +        read_lost_line("clock gates", value, d);
 +        if (value != 0 || d[S_OVERFLOW])
 +          fail($sformatf("clock gates: LOST_LINE %h, STATUS %h after a clear with the gates closed", value, d));
-+        if (b_lost[0]) begin
++        if (younger_lost[0]) begin
 +          repeat (40) void'(read_pa(reader_pa()));
 +          wait_cycles(20);
 +          reg_write(A_STATUS, 32'h2);
@@ -553,6 +575,62 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
 +        check_status("clock gates");
 +      end
 +      if (gate_drops == 0) fail("clock gates: no write lost a word after the gates had closed");
++    endtask
++
++    // Rows of pairs in both halves, with b and then a as the younger write, and chunk 0
++    // carrying each word pair in turn, so that every data and check queue drops words of
++    // both subchannels. The log must name exactly the writes that lost their lines. A lone
++    // write on a to the other half before each row moves a's tracker entries one place
++    // against b's, so the other subchannel's entry with the same tag holds another slot.
++    task drop_owner();
++      layout_t start = cur_layout;
++      clear_tallies();
++      for (int turn = 0; turn < 4; turn++) begin
++        layout_t h = start;
++        for (int k = 0; k < 4; k++) h.order[k] = start.order[(k + turn) % 4];
++        board = h;
++        settle();
++        store_enable(0);
++        reg_write(A_BURST_ORDER, order_reg(h));
++        store_enable(1);
++
++        for (int half = 0; half < 2; half++) begin
++          logic [31:0] x;
++          longint      cmd_phase;
++          reader_slots.delete();
++          repeat (8) begin
++            int slot;
++            int sub = $urandom_range(1);
++            if (coords_in_half(half, sub, -1, x, slot)) begin
++              write_line(sub, x, random_line(), next_free_phase(), cmd_phase);
++              reader_slots.push_back(slot);
++            end
++          end
++          drain();
++
++          for (int younger = 1; younger >= 0; younger--) begin
++            string       where = $sformatf("drop owner, half %0d, chunk 0 on words %0d and %0d, %s younger",
++                                           half, 2 * h.order[0], 2 * h.order[0] + 1, younger ? "b" : "a");
++            longint      first;
++            int          slot;
++            logic [31:0] value;
++            logic [31:0] d;
++            if (coords_in_half(1 - half, 0, -1, x, slot))
++              issue_write(0, K_WR, x, 0, next_free_phase() + 10, random_line(), 8'hFF, 0, 0, 0, cmd_phase);
++            start_pairs(8, 20, 150, 8'hFF, 30, first, younger);
++            collect_pairs(where);
++            read_lost_line(where, value, d);
++            expect_log(where, value, lost_count(8), last_lost_slot(8));
++            note($sformatf("%s: %0d of 8 younger lines lost, LOST_LINE %h", where, lost_count(8), value));
++            if (younger) lost_of_b = lost_of_b + lost_count(8);
++            else lost_of_a = lost_of_a + lost_count(8);
++            check_status(where);
++          end
++        end
++      end
++      note($sformatf("drop owner: %0d lines of a and %0d of b lost", lost_of_a, lost_of_b));
++      if (lost_of_a == 0 || lost_of_b == 0)
++        fail($sformatf("drop owner: %0d lines of a and %0d of b lost, both must lose one", lost_of_a, lost_of_b));
 +    endtask
 +
 +    // A write to LOST_LINE and a write of 0 to OVERFLOW change nothing, nor does a store
@@ -622,6 +700,8 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
 +      data_gaps();
 +      note("lost line: clock gates");
 +      idle_gates();
++      note("lost line: drop owner");
++      drop_owner();
 +      note("lost line: protection");
 +      log_survives();
 +      drops_possible = 0;
@@ -631,7 +711,7 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
      // ---------------------------------------------------------------------------
      // writes in flight when their line is cleared
  
-@@ -2529,7 +2953,11 @@
+@@ -2529,7 +3022,11 @@
          "basic":    test_basic();
          "probe":    test_probe(map_index);
          "races":    test_races();
@@ -645,8 +725,8 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
          "resets":   test_resets();
          "aborts":   test_aborts();
 diff -ruN a/tb/dlt_tb_pkg.sv b/tb/dlt_tb_pkg.sv
---- a/tb/dlt_tb_pkg.sv	2026-12-24 02:27:38.599245197 +0000
-+++ b/tb/dlt_tb_pkg.sv	2026-12-24 02:27:38.604958622 +0000
+--- a/tb/dlt_tb_pkg.sv	2026-12-24 03:50:04.179963254 +0000
++++ b/tb/dlt_tb_pkg.sv	2026-12-24 03:50:04.187201319 +0000
 @@ -14,6 +14,7 @@
    localparam logic [11:0] A_SLOT_SEL0     = 12'h018;
    localparam logic [11:0] A_SLOT_SEL1     = 12'h01C;
