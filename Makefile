@@ -362,8 +362,10 @@ eco1: eco1-repair eco1-synth
 	$(MAKE) -o final picture BUILD=$(ECO1)
 
 # Hand-off views of the ECO layout, after its sign-off run
+ECO1_SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff/dlt-eco1
+
 eco1-views:
-	$(MAKE) -o final -o clock-report views BUILD=$(ECO1) SIGNOFF_OUT=$(PROJECT_DIR)/build/signoff/dlt-eco1
+	$(MAKE) -o final views BUILD=$(ECO1) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
 
 # The project's own checks on the ECO layout and the patched RTL. The
 # floorplan check reads the routed ECO layout, which has no placed stage of
