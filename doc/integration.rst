@@ -495,6 +495,20 @@ macro derates, case analysis and exceptions from the delivered SDC of the
 mode and corner, with the instance path in front of each object, and leaves
 out its port delays, drivers and loads, which the real connections replace.
 
+Release 1.2
+===========
+
+Release 1.2 is the first ECO on release 1.1's routed layout. It adds one
+read-only register, LOST_LINE at 0x024 (see the interface specification),
+and changes nothing at the ports. The die, the pins and their order, the
+outline, the keep-out, the supply straps and the place of every v1.1 cell
+are those of 1.1, which sign-off's frozen check holds. The 756 added cells
+sit in sites that filler cells held before. ``make eco1-views`` writes the
+hand-off set of 1.2 into ``build/eco1/views/`` with the same files and checks
+as 1.1, and the delivered SDC files of 1.2 hold its own clock arrivals, so a
+chip that moves from 1.1 to 1.2 must take its views and SDC files together.
+The figures of 1.2 are those of run R12 in the README.
+
 Figures that rest on the macro models
 =====================================
 

@@ -224,3 +224,14 @@ has a short record in this folder.
      - 58,177 / 80,554 placed and routed
      - 12,294.8
      - r11_closing.rst
+   * - T21 to T24
+     - ECO on a rebuild of b00e1f2 (patch of commits 0d3b41e to 43664be)
+     - first ECO (LOST_LINE): patch, placement repair, routing, repair sessions, fill, GDS; T22 whole sign-off (failed: names, parasitics, hold), T24 partial sign-off
+     - -659.9 (T21), +42.3 (T22), +36.7 (T24, repair stage, SS)
+     - 
+     - +25.5 / +14.0 (repair stage)
+     - 0
+     - 0 router
+     - 59,044 / 81,310 (T24: 80,554 of v1.1, 577 added, 159 placement repair, 20 hold)
+     - 
+     - eco1_lost_line.rst
