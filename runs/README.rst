@@ -235,3 +235,14 @@ has a short record in this folder.
      - 59,044 / 81,310 (T24: 80,554 of v1.1, 577 added, 159 placement repair, 20 hold)
      - 
      - eco1_lost_line.rst
+   * - R12
+     - 43664be (clean checkout), ECO of release 1.2 on v1.1's layout
+     - v1.1 and the ECO each to GDS; whole sign-off of dlt and dlt-eco1 with --record, SIGNOFF PASS for both; own checks on both layouts
+     - +95.7 (dlt), +52.0 (dlt-eco1)
+     - 0
+     - dlt +26.8 / +11.1; dlt-eco1 FF +10.5
+     - 0
+     - 0 router; 0 in the deck
+     - 58,177 / 80,554 (dlt); 59,044 / 81,310 (dlt-eco1)
+     - 12,294.8 (dlt); 12,377.2 (dlt-eco1)
+     - eco1_lost_line.rst

@@ -139,3 +139,101 @@ reasons in ``tb/README.rst``. ``+test=lost_line +seed=5``, which no sign-off
 run uses, fails in its gate step because no write lost a word after the gates
 closed. That step depends on the seed for its drop and is a known weakness of
 the test.
+
+Closing run R12
+---------------
+
+A clean clone of commit 43664be, with an empty ``build/`` linked to a folder
+outside the clone, ran ``make signoff SIGNOFF_FLAGS=--record`` on 8 threads.
+It rebuilt v1.1 to GDS and signed it off, ran v1.1's own checks, built the
+ECO from v1.1's final layout, signed it off and ran the ECO's own checks. The
+v1.1 part gave R11's figures again (80,554 cells, 2,956 hold cells in the
+last stage, setup +95.7 ps, hold +11.1 ps), and the ECO build gave T24's
+layout.
+
+.. code-block:: text
+
+   SIGNOFF PASS dlt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  frozen       5 of 5 items passed, 644 s
+   PASS  equiv        6 of 6 items passed, 666 s
+   PASS  slack        36 of 36 items passed, 804 s
+   PASS  mutants      2 of 2 items passed, 3841 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: ... power_mw=167.42 period_ns=0.938 setup_slack_ns=0.052011 hold_slack_ns=0.01051 ...
+   SIGNOFF PASS dlt-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - v1.1 (R11, R12)
+     - ECO (R12)
+     - goal or limit
+   * - ``cells_moved``
+     - 
+     - 0
+     - 0
+   * - ``cells_added``
+     - 
+     - 756
+     - 6,800 (estimate 3,400)
+   * - ``cells_removed``
+     - 
+     - 0 (fillers are not compared)
+     - 1,900 (estimate 950)
+   * - ``nets_rerouted``
+     - 
+     - 1,644
+     - 3,000 (estimate 1,500)
+   * - worst setup, func SS (ps)
+     - +95.7
+     - +52.0, ``dropped_tag[0]`` of ``g_pair[1]`` to ``SLOT[6]``
+     - 0
+   * - worst hold, FF (ps)
+     - +11.1
+     - +10.5, into ``u_bank_15``'s address (typical-only model)
+     - 0
+   * - latest core register, SS (ps)
+     - 331.6
+     - 332.0
+     - 350 (our margin 335)
+   * - core / cfg / cmp skew (ps)
+     - 48.1 / 22.3 / 10.5
+     - 47.2 / 22.6 / 10.5
+     - 80
+   * - regional gates against plan (ps)
+     - -9.3 to -7.3
+     - -8.9 to -7.0
+     - within 25 (our window 10)
+   * - power at TT (mW)
+     - 167.5
+     - 167.4
+     - 
+   * - IR drop VDD / VSS
+     - 1.12% / 0.92%
+     - 1.12% / 0.92%
+     - 2%
+   * - mutants, coverage
+     - 28/30, 19/20; 98.7% / 98.7%
+     - 28/30, 19/20; 99.0% / 98.8%
+     - 85% / 70%; 90%
+   * - cells placed and routed
+     - 80,554
+     - 81,310
+     - 
+
+The added cells came in under the estimate, because the hold and setup
+repair took 179 cells rather than the 100 hold buffers assumed plus fillers,
+and sign-off counts no fillers. The nets rerouted came in above it (1,644
+against 1,500), and within the goal. The routed ECO layout is in
+``eco1_layout_routed.png``.
+
+Not run or not met: the release run of 1.2 (``signoff run
+signoff/dlt-eco1.toml --release``) was not made, because it needs R12's
+recorded figures committed first and the session ended before another whole
+sign-off could run. The floorplan check of the ECO layout leaves out the
+keep-out and layer items, which judge a placed DEF's blockages and wires and
+fail on any routed DEF, v1.1's included; the ECO adds no cell inside the
+keep-out (checked on the DEF once, in T24, not by a script). DRC covers
+sign-off's sample of 114 of 567 windows. All macro figures are typical-only
+estimates.
