@@ -21,16 +21,18 @@ and [doc/integration.rst](doc/integration.rst). Runs and their records are in [r
 
 ## Status
 
-Signed off: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-b00e1f2 (run R11) rebuilt the block to GDS, compared the lock, and ended with
-SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record not applicable). The project's own checks passed in the same run: the
-clock report, the floorplan and scan check, the four-state reset check, scan
-shift through all 16 chains of the final netlist (16,867 bits), and the
-hand-off views with the delivered SDC cross-check. `signoff/pending` is empty
-and `runs/signoff.csv` holds R11's figures. The RTL is frozen as of commit
-3f175c3, and the outline, pins, gate sites and planned arrivals with it.
-Every figure below comes from run R11 ([record](runs/r11_closing.rst)).
+Two configurations are signed off from one clean checkout: `dlt`, the block
+of release 1.1, and `dlt-eco1`, release 1.2, which adds the LOST_LINE
+register (0x024) to the same routed layout as an engineering change order.
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+43664be (run R12) rebuilt both, ran the sign-off command on each and ran
+the project's own checks on both layouts: SIGNOFF PASS for `dlt` (28 passed, frozen, antenna, rebuilt, levels, faults and record not applicable) and SIGNOFF PASS for `dlt-eco1` (29 passed, the frozen check and the ECO's goals among them; antenna, rebuilt, levels, faults and record not applicable), with the lock compared for both. The project's own checks passed on both layouts in the same run: the clock report, the floorplan and scan check, the four-state reset check, scan shift through all 16 chains of each final netlist, the `scan_en` settling, and the hand-off views with the delivered SDC cross-check. `signoff/pending` is empty. Commits after 43664be change documents and records only.
+Every figure in the first table comes from run R11 and is unchanged in R12
+(`runs/signoff.csv`); the second table's come from run R12
+([record](runs/eco1_lost_line.rst)). The RTL of release 1.1 is frozen as of
+commit 3f175c3; release 1.2 changes it only through `eco/`.
+
+### Release 1.1, `dlt` (run R11)
 
 | target (the specification's) | limit | measured |
 |---|---|---|
@@ -52,7 +54,38 @@ Every figure below comes from run R11 ([record](runs/r11_closing.rst)).
 | coverage | 90% of lines and branches | 98.7% lines, 98.7% branches |
 | mutants | 85% / 70% | 28 of 30 / 19 of 20; three survivors listed in [tb/README.rst](tb/README.rst) |
 | power on the workload | | 167.5 mW at TT (149.4 mW in the macros) |
-| placed cells | about 50,000 (estimate) | 80,554 placed and routed with the clock tree and hold buffers, 58,177 synthesized, `WQ_DEPTH` = 1 |
+| placed cells | about 50,000 (estimate) | 80,554 placed and routed with the clock tree and hold buffers, 58,177 synthesized, `WQ_DEPTH` = 1 ([growth by stage](doc/specification.rst)) |
+
+### Release 1.2, `dlt-eco1` (run R12)
+
+The ECO's own targets are goals in `signoff/dlt-eco1.toml`, at twice the
+estimates that the specification derived before the first trial
+(Engineering change orders, Estimate). Every other target is the one that
+v1.1 met, with the same locked limits.
+
+| target | limit | measured |
+|---|---|---|
+| v1.1 cells moved (`cells_moved`) | 0 | 0 |
+| cells added (`cells_added`) | at most 6,800 (estimate 3,400) | 756: 577 added, 159 placement repair, 20 hold cells |
+| cells removed (`cells_removed`, fillers only) | at most 1,900 (estimate 950) | 0 (sign-off leaves fillers out of the comparison) |
+| nets rerouted (`nets_rerouted`) | at most 3,000 (estimate 1,500) | 1,644 |
+| frozen ports, pins, pin order, outline, placement | no change | 0 changes in each of the five |
+| setup, every mode and corner | 0.938 ns | met in both modes, worst +52.0 ps (func, SS; v1.1 +95.7), on an added path from a drop record into `SLOT` |
+| hold, every mode and corner | 8 ps uncertainty | met, worst +10.5 ps (func and shift, FF; v1.1 +11.1), on v1.1's path into a bank macro's address pin |
+| equivalence with the patched RTL | proved | 15,930 registers, 367 outputs and 2,198 macro inputs proved against the patched RTL's synthesis |
+| insertion delay core / cmp / cfg, latest at SS | 350 / 350 / 420 ps | 332.0 / 315.9 / 308.4 ps (means 315.8 / 311.3 / 288.9 ps) |
+| register skew core / cfg / cmp | 80 ps | 47.2 / 22.6 / 10.5 ps |
+| regional gates against plan | within 25 ps | 7.0 to 8.9 ps early |
+| port registers, gated share | 20 ps, at least 90% | dfi 3.5 / 3.7, cmp 5.6 / 4.7, axi 1.1 / 1.2 ps; 99.2% of flops gated |
+| scan shift through every chain, four-state reset check | pass | SCAN PASS, 16 chains of 545 to 1,026 flops, 16,921 bits; XCHECK PASS |
+| floorplan check (chains within one flop) | pass | pass: 15 core chains of 1,025 to 1,026 flops, outline, pins, macros |
+| static IR drop | 2% per rail | 1.12% VDD, 0.92% VSS |
+| DRC, LVS, routing | as v1.1 | 0 markers outside the stock classes (sign-off's sample), LVS and routing pass |
+| mutants on the patched copy | 85% / 70% | 28 of 30 / 19 of 20, the survivors v1.1's three; coverage 99.0% lines, 98.8% branches |
+| power on the workload | | 167.4 mW at TT |
+| placed cells | | 81,310 (80,554 of v1.1 and 756 added), 59,044 synthesized from the patched RTL |
+
+Our own clock margins moved little: the latest core register moved from 331.6 to 332.0 ps (our margin 335), the core skew from 48.1 to 47.2 ps, and the banks gate from 9.3 to 8.9 ps early (our window 10 ps).
 
 All timing, power and IR figures that involve the SRAM and register-file
 macros rest on their typical-only models and are estimates.
@@ -61,49 +94,52 @@ Closed: the specification, the reference model and its model checks, the RTL
 (frozen), the testbench with mutants and coverage, constraints for both
 modes, synthesis, floorplan, power grid, scan chains, clock trees, routing,
 the hold ECO, fill and GDS, the hand-off views (`make views`), the delivered
-SDC files and their cross-check, and the whole sign-off.
+SDC files and their cross-check, the whole sign-off of release 1.1, and the
+first ECO with its own configuration, views and checks.
 
-Open: three surviving mutants (26, 30 and 106), listed with their reasons in
-[tb/README.rst](tb/README.rst). We hold the clock to margins tighter than the
-specification's and check them on other placements as well
-([runs/clock_margins.rst](runs/clock_margins.rst)). They hold on the
-signed-off layout and on a second placement (density 0.62). On a third
-(density 0.58) the latest core register came at 340.7 ps, 9.3 ps under its
-350 ps target instead of our 15 ps, and the banks gate routes 9.3 ps early on
-the signed-off layout against the 10 ps that we allow ourselves.
+Open: the release run of 1.2 (`signoff run signoff/dlt-eco1.toml --release`)
+was not made, so release 1.2 is signed off in R12 but has not passed the
+release bars. Three surviving mutants (26, 30 and 106 of v1.1; 27, 31 and 106
+in the patched copy's numbering) are listed with their reasons in
+[tb/README.rst](tb/README.rst). The floorplan check of the ECO layout leaves
+out the keep-out and layer items, which judge a placed DEF and fail on any
+routed one, v1.1's included. v1.1's clock-gate clones put up to 49 pins on
+some `scan_en` nets after the tree, above the check's 32 (the check judges
+v1.1 at placement, and the ECO adds no pin to them). We hold the clock to
+margins tighter than the specification's and check them on other placements
+as well ([runs/clock_margins.rst](runs/clock_margins.rst)); on a third
+placement of v1.1 (density 0.58) the latest core register came at 340.7 ps,
+9.3 ps under its 350 ps target instead of our 15 ps. The lost-line test's
+gate step depends on the seed for its drop (`+test=lost_line +seed=5`, which
+no sign-off run uses, fails it).
 
-## Release 1.1
+## Releases
 
-Release 1.1 is commit b00e1f2, tagged `v1.1`. A clean checkout of it gave
-SIGNOFF PASS in `make signoff SIGNOFF_FLAGS=--record` (run R11), with the
-clock report, the floorplan and scan check, the four-state reset check, the
-scan shift of the final netlist and `make views` (with the delivered SDC
-cross-check) all passing in the same run. `signoff run signoff/dlt.toml
---release` on the same build gave SIGNOFF PASS (29 passed, the record among
-them). The record is
-[runs/r11_closing.rst](runs/r11_closing.rst).
+Releases are commits of main. The tags `v1.0` and `v1.1` that earlier
+records name were made in a working clone and are not in the repository, so
+no release is tagged here.
 
-Against release 1.0 (commit e22369b, tagged `v1.0`, run R10) only the clock
-tree script changed: the root buffers of the ingress and banks trees stand
-beside their gates, and delay behind the crossbar gate brings the crossbar
-registers to at least 30 ps short of the other core registers' mean. The
-RTL, the constraints, the floorplan and the pins are those of 1.0. The core
-skew fell from 72.7 to 48.1 ps and the worst setup slack rose from +64.1 to
-+95.7 ps. Hold at FF fell from +11.9 to +11.1 ps. The testbench also
-carries the correction of its probe run made after 1.0, where it had
-compared a status read while the last training sample was still being
-reduced ([tb/README.rst](tb/README.rst)).
+| release | commit | run | what changed | tag |
+|---|---|---|---|---|
+| 1.0 | e22369b | R10 | first signed-off layout | none in the repository |
+| 1.1 | b00e1f2 | R11 | clock tree script only: ingress and banks roots beside their gates, crossbar registers delayed toward the core mean ([record](runs/r11_closing.rst)) | none in the repository |
+| 1.2 | 43664be | R12 | first ECO on 1.1's layout: the LOST_LINE register, patches in `eco/` ([record](runs/eco1_lost_line.rst)) | none |
 
-What was not run for the release: the flow's own `make lvs` (it fails as
-installed, and sign-off's LVS item stands for it), DRC outside sign-off's
-sample of 114 of the 567 windows, and any sign-off of the other placements
-that the clock margins were checked on. `make scan-enable`, which came after
-b00e1f2, was run on R11's build.
+Release 1.1's closing run also took `signoff run signoff/dlt.toml --release`
+with SIGNOFF PASS (29 passed, the record among them). Release 1.2 (commit 43664be, run R12) gave SIGNOFF PASS for both
+configurations in the closing run; its release run is open (see Open).
 
-The hand-off set is `build/dlt/views/` after `make views`. A derivative or an
-ECO must leave what `make signoff` builds at `v1.1` as it is, and comes as a
-new release with its own sign-off configuration, as an ECO on the frozen
-database.
+Against 1.0 only the clock tree script changed in 1.1; the core skew fell
+from 72.7 to 48.1 ps and the worst setup slack rose from +64.1 to +95.7 ps.
+Release 1.2 leaves everything that `make signoff` builds for 1.1 as it was:
+the RTL, bench, constraints and flow scripts of 1.1 are not edited, and the
+change is applied by make to a copy in `build/eco1/src`. The hand-off sets
+are `build/dlt/views/` (1.1) and `build/eco1/views/` (1.2).
+
+What was not run: the flow's own `make lvs` (it fails as installed, and
+sign-off's LVS item stands for it), DRC outside sign-off's sample of 114 of
+the 567 windows, and any sign-off of the other placements that the clock
+margins were checked on.
 
 ## Building and testing
 
@@ -115,7 +151,7 @@ says which tool runs each step.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | CI: installs what it uses and runs `make ci` |
-| `make ci` | `signoff run signoff/dlt.toml --only lock,design,bench,mutants,coverage`, the model and script tests, and `make ci-flow` |
+| `make ci` | `signoff run signoff/dlt-eco1.toml --only lock,design,bench` on the patched copy with the patched model's tests, `signoff run signoff/dlt.toml --only lock,design,bench,mutants,coverage`, the model and script tests, and `make ci-flow` |
 | `make ci-flow` | synthesis, floorplan, scan, placement at both corners, equivalence of the placed netlist, the floorplan check and the early sign-off run |
 | `make model` | the Murphi models of the line-valid protocol and the bank queue (outside CI; needs rumur) |
 | `make scan-sim`, `make xcheck` | scan shift through every chain; the four-state reset check |
@@ -124,7 +160,9 @@ says which tool runs each step.
 | `make scan-enable` | the settling of `scan_en` at SS from the pin to the latest clock gate and scan flop |
 | `make picture` | the floorplan picture and the routed picture from the final DEF |
 | `make views` | the hand-off set: LEF, Liberty per mode and corner, SPEF, netlist, GDS, final DEF, scan chain table, gate-arrival report and the delivered SDC per mode and corner, checked against sign-off's slacks |
-| `make signoff` | rebuilds to GDS and runs the whole sign-off, the project's own checks, the views and the `scan_en` settling (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco1` | the first ECO: patched copy (`eco1-src`), its synthesis (`eco1-synth`), the added logic (`eco1-delta`), the patch on the v1.1 layout (`eco1-patch`), the repair sessions (`eco1-repair`), fill and GDS in `build/eco1` |
+| `make eco1-views`, `make eco1-checks` | the ECO's hand-off set with the delivered SDC cross-check; its clock report, `scan_en` settling, floorplan check, reset check and scan shift |
+| `make signoff` | rebuilds both layouts to GDS and runs the whole sign-off of `dlt` and `dlt-eco1`, the project's own checks on each, the views and the `scan_en` settling (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 Make `build/` a link to a folder outside the work tree before building; every
 stage reruns when the content of its inputs changes.
