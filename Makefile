@@ -369,16 +369,15 @@ eco1-views:
 
 # The project's own checks on the ECO layout and the patched RTL. The
 # floorplan check reads the routed ECO layout, which has no placed stage of
-# its own: the keep-out and layer items, which judge a placed DEF's blockages
-# and wires, are left to [frozen] and sign-off's routing checks, and scan_en
-# nets that v1.1's tree builder widened past the limit may stay, gaining no pin.
+# its own, and scan_en nets that v1.1's tree builder widened past the limit
+# may stay, gaining no pin.
 eco1-checks:
 	status=0; \
 	$(MAKE) -o final clock-report BUILD=$(ECO1) || status=1; \
 	$(MAKE) -o clock-report scan-enable BUILD=$(ECO1) || status=1; \
 	$(MAKE) -o place check-floorplan BUILD=$(ECO1) CHECK_FLOORPLAN_DEF=$(BUILD)/floorplan/dlt.def \
 	  CHECK_PLACED_DEF=$(ECO1)/final/dlt.def \
-	  CHECK_FLOORPLAN_OPTIONS="--start-def $(BUILD)/final/dlt.def --only outline,utilization,pins,macros,scan" \
+	  CHECK_FLOORPLAN_OPTIONS="--start-def $(BUILD)/final/dlt.def --routed" \
 	  || status=1; \
 	$(MAKE) xcheck RTL_FILES="$(ECO1_RTL)" XCHECK_DIR=$(ECO1)/xcheck || status=1; \
 	$(MAKE) scan-sim BUILD=$(ECO1) SCAN_NETLIST=$(ECO1)/final/dlt.v SCAN_DIR=$(ECO1)/scan_final || status=1; \
@@ -394,6 +393,8 @@ signoff:
 	$(MAKE) views || status=1; \
 	$(MAKE) scan-enable || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) -o place check-floorplan CHECK_PLACED_DEF=$(BUILD)/final/dlt.def \
+	  CHECK_FLOORPLAN_OPTIONS="--routed --only keepout,layers" || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/dlt.v SCAN_DIR=$(BUILD)/scan_final || status=1; \
 	$(MAKE) eco1 || status=1; \

@@ -58,19 +58,33 @@ class Results:
 # LEF
 
 def read_lef(paths):
-    """Masters: size, class and the box of their signal pins; layer widths."""
+    """Masters: size, class and the box of their signal pins; layer widths; fixed vias."""
     masters = {}
     widths = {}
+    vias = {}
     for path in paths:
         master = None
         layer = None
         pin = None
         pin_use = None
+        via = None
         for line in open(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] == "VIA" and master is None and len(words) > 1:
+                via = {"layers": [], "half": (0.0, 0.0)}
+                vias[words[1]] = via
+            elif via is not None:
+                if words[0] == "LAYER":
+                    via["layers"].append(words[1])
+                elif words[0] == "RECT":
+                    box = [float(value) for value in words[1:5]]
+                    half = (max(abs(box[0]), abs(box[2])), max(abs(box[1]), abs(box[3])))
+                    via["half"] = (max(via["half"][0], half[0]), max(via["half"][1], half[1]))
+                elif words[0] == "END":
+                    via = None
+            elif words[0] == "MACRO":
                 master = {"name": words[1], "class": "", "size": (0.0, 0.0), "pins": [], "outputs": set()}
                 masters[words[1]] = master
             elif words[0] == "LAYER" and master is None and len(words) > 1 and layer is None:
@@ -100,7 +114,7 @@ def read_lef(paths):
                     pin = None
                 elif words[1] == master["name"]:
                     master = None
-    return masters, widths
+    return masters, widths, vias
 
 
 def default_lefs():
@@ -123,7 +137,7 @@ def statements(body):
 
 
 class Def:
-    def __init__(self, path, widths):
+    def __init__(self, path, widths, lef_vias=None):
         text = open(path).read()
         self.widths = widths
         self.path = path
@@ -133,7 +147,8 @@ class Def:
         self.components = self._components(section(text, "COMPONENTS"))
         self.pins = self._pins(section(text, "PINS"))
         self.blockages = self._blockages(section(text, "BLOCKAGES"))
-        self.vias = self._vias(section(text, "VIAS"))
+        self.vias = dict(lef_vias or {})
+        self.vias.update(self._vias(section(text, "VIAS")))
         self.special = self._wires(section(text, "SPECIALNETS"), special=True)
         nets_body = section(text, "NETS")
         self.wires = self._wires(nets_body, special=False)
@@ -217,11 +232,26 @@ class Def:
                 if special and position < len(words) and re.match(r"^\d+$", words[position]):
                     width = self.um(words[position])
                     position += 1
+                segments = []
                 points = []
                 last = None
                 while position < len(words):
                     word = words[position]
-                    if word == "(":
+                    if word == "RECT" and last is not None and position + 6 < len(words):
+                        # A patch, given relative to the last point, and not a point of the path
+                        dx1, dy1, dx2, dy2 = (self.um(value) for value in words[position + 2:position + 6])
+                        shapes.append(((layer,), (last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)))
+                        position += 7
+                    elif word == "VIRTUAL" and position + 3 < len(words):
+                        # A virtual point joins the path without a wire to it
+                        x, y = words[position + 2], words[position + 3]
+                        x = last[0] if x == "*" else self.um(x)
+                        y = last[1] if y == "*" else self.um(y)
+                        last = (x, y)
+                        segments.append(points)
+                        points = [last]
+                        position += 5
+                    elif word == "(":
                         x, y = words[position + 1], words[position + 2]
                         x = last[0] if x == "*" else self.um(x)
                         y = last[1] if y == "*" else self.um(y)
@@ -240,13 +270,15 @@ class Def:
                     else:
                         position += 1
                 extension = 0.0 if special else width / 2
-                for (x1, y1), (x2, y2) in zip(points, points[1:]):
-                    half = width / 2
-                    if x1 == x2:
-                        box = (x1 - half, min(y1, y2) - extension, x1 + half, max(y1, y2) + extension)
-                    else:
-                        box = (min(x1, x2) - extension, y1 - half, max(x1, x2) + extension, y1 + half)
-                    shapes.append(((layer,), box))
+                segments.append(points)
+                for path in segments:
+                    for (x1, y1), (x2, y2) in zip(path, path[1:]):
+                        half = width / 2
+                        if x1 == x2:
+                            box = (x1 - half, min(y1, y2) - extension, x1 + half, max(y1, y2) + extension)
+                        else:
+                            box = (min(x1, x2) - extension, y1 - half, max(x1, x2) + extension, y1 + half)
+                        shapes.append(((layer,), box))
         return shapes
 
     def _connections(self, body):
@@ -319,15 +351,19 @@ def check_utilization(layout, settings, masters, results):
                    % (utilization, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT))
 
 
-def check_keepout(layout, settings, masters, results):
+def check_keepout(layout, settings, masters, results, routed=False):
     box = keepout_box(settings["core_area"])
     faults = []
     placement = [b for b in layout.blockages if b["layer"] == "placement" and all(abs(p - q) < 0.002 for p, q in zip(b["box"], box))]
     if not placement:
         faults.append("no placement blockage on %s" % (tuple(round(v, 3) for v in box),))
-    for layer in ROUTING_LAYERS:
-        if not any(b["layer"] == layer and all(abs(p - q) < 0.002 for p, q in zip(b["box"], box)) for b in layout.blockages):
-            faults.append("no obstruction on %s" % layer)
+
+    # The flow's final report deletes routing obstructions before it writes
+    # the routed DEF, so there the keep-out is judged by its wires alone.
+    if not routed:
+        for layer in ROUTING_LAYERS:
+            if not any(b["layer"] == layer and all(abs(p - q) < 0.002 for p, q in zip(b["box"], box)) for b in layout.blockages):
+                faults.append("no obstruction on %s" % layer)
     cells = [c["name"] for c in layout.components if c["placed"] and overlaps(placed_box(c, masters), box)]
     if cells:
         faults.append("%d cells inside, such as %s" % (len(cells), cells[0]))
@@ -335,7 +371,11 @@ def check_keepout(layout, settings, masters, results):
              if overlaps(shape, box) and any(layer in ROUTING_LAYERS + CUT_LAYERS or layer.upper().startswith("VIA") for layer in layers)]
     if wires:
         faults.append("%d wire or via shapes inside, such as on %s" % (len(wires), "/".join(wires[0])))
-    results.report("keepout", not faults, "; ".join(faults) or "clear of cells and wires, blocked on M1 to M7")
+    if routed:
+        text = "no cell and none of %d wire and via shapes inside" % len(layout.wires + layout.special)
+    else:
+        text = "clear of cells and wires, blocked on M1 to M7"
+    results.report("keepout", not faults, "; ".join(faults) or text)
 
 
 def pin_side(pin, die):
@@ -655,15 +695,17 @@ def main():
     parser.add_argument("--require-chains", action="store_true", help="fail while the chains are not stitched")
     parser.add_argument("--start-def", help="start layout of an ECO: scan_en nets that it already drove past the "
                         "limit may keep their pins, but gain none")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed and has no routing obstructions; "
+                        "the keep-out is judged by its cells and wires")
     args = parser.parse_args()
 
     chosen = args.only.split(",") if args.only else CHECKS
     unknown = [name for name in chosen if name not in CHECKS]
     if unknown:
         parser.error("unknown checks: " + ", ".join(unknown))
-    masters, widths = read_lef(args.lef or default_lefs())
+    masters, widths, lef_vias = read_lef(args.lef or default_lefs())
     settings = read_settings(args.floorplan, args.config)
-    placed = Def(args.placed_def, widths)
+    placed = Def(args.placed_def, widths, lef_vias)
     unknown_masters = sorted({c["master"] for c in placed.components if c["master"] not in masters})
     if unknown_masters:
         print("FAIL %-12s masters without LEF: %s" % ("lef", ", ".join(unknown_masters[:5])))
@@ -678,7 +720,7 @@ def main():
         else:
             results.report("utilization", False, "no floorplan DEF given")
     if "keepout" in chosen:
-        check_keepout(placed, settings, masters, results)
+        check_keepout(placed, settings, masters, results, args.routed)
     if "pins" in chosen:
         check_pins(placed, settings, results)
     if "macros" in chosen:

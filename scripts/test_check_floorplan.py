@@ -45,6 +45,27 @@ def test_broken_layout_fails(variant, check):
     assert check in failed_checks(result.stdout)
 
 
+def test_routed_layout_passes():
+    result = run_check("routed_good", "--only", LAYOUT_CHECKS, "--routed")
+    assert result.returncode == 0, result.stdout
+
+
+def test_routed_layout_needs_the_option():
+    result = run_check("routed_good", "--only", "keepout")
+    assert result.returncode == 1, result.stdout
+    assert "no obstruction on M1" in result.stdout
+
+
+@pytest.mark.parametrize("variant, check", [
+    ("routed_keepout_wire", "keepout"),
+    ("routed_layer", "layers"),
+])
+def test_broken_routed_layout_fails(variant, check):
+    result = run_check(variant, "--only", LAYOUT_CHECKS, "--routed")
+    assert result.returncode == 1, result.stdout
+    assert failed_checks(result.stdout) == {check}
+
+
 def test_sparse_floorplan_fails_utilization():
     floorplan = os.path.join(CASES, "floorplan_good.def")
     result = run_check("good", "--floorplan-def", floorplan, "--only", "utilization")

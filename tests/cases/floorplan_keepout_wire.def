@@ -1,3 +1,4 @@
+# Written by tests/cases/make_floorplan_cases.py
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

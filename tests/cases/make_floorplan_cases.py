@@ -48,6 +48,7 @@ def layout(variant):
     ]
 
     lines = [
+        "# Written by tests/cases/make_floorplan_cases.py",
         "VERSION 5.8 ;",
         'DIVIDERCHAR "/" ;',
         'BUSBITCHARS "[]" ;',
@@ -72,7 +73,9 @@ def layout(variant):
         lines.append("        + PLACED ( %d %d ) N ;" % (dbu(x), dbu(y)))
     lines.append("END PINS")
 
-    layers = ["M%d" % index for index in range(1, 8)]
+    # The flow's final report deletes the routing obstructions of a routed layout
+    routed = variant.startswith("routed")
+    layers = [] if routed else ["M%d" % index for index in range(1, 8)]
     lines.append("BLOCKAGES %d ;" % (len(layers) + 1))
     for layer in layers:
         lines.append("    - LAYER %s RECT ( %d %d ) ( %d %d ) ;" % ((layer,) + tuple(dbu(value) for value in box)))
@@ -94,17 +97,41 @@ def layout(variant):
         nets.append(("flop_1_q", [("u_flop_1", "QN")]))
     lines.append("NETS %d ;" % len(nets))
     for name, terms in nets:
-        lines.append("    - %s %s ;" % (name, " ".join("( %s %s )" % term for term in terms)))
+        text = "    - %s %s" % (name, " ".join("( %s %s )" % term for term in terms))
+        if routed:
+            text += "\n" + "\n".join(routing(variant, box))
+        lines.append(text + " ;")
     lines.append("END NETS")
     lines.append("END DESIGN")
     return "\n".join(lines) + "\n"
+
+
+def routing(variant, box):
+    """Routed wires east of the keep-out, level with it. The patch (RECT) and
+    the virtual point must not be read as points of the path, or the wire
+    would seem to run west through the keep-out."""
+    y = dbu((box[1] + box[3]) / 2)
+    east = dbu(box[2] + 10.0)
+    wires = [
+        "      + ROUTED M2 ( %d %d ) ( %d * ) RECT ( 5 -9 23 9 )" % (east, y, east + 5000),
+        "      NEW M2 ( %d %d ) VIA23" % (east + 5000, y),
+        "      NEW M3 ( %d %d ) ( * %d ) VIRTUAL ( %d %d )" % (east + 5000, y, y + 4000, east + 8000, y + 4000),
+        "      NEW M3 ( %d %d ) ( * %d )" % (east + 8000, y + 4000, y + 8000),
+    ]
+    if variant == "routed_keepout_wire":
+        wires.append("      NEW M4 ( %d %d ) ( %d * ) VIA34" % (dbu(box[0] - 4.0), y, east))
+    if variant == "routed_layer":
+        wires.append("      NEW M7 ( %d %d ) VIA78" % (east + 8000, y + 8000))
+        wires.append("      NEW M8 ( %d %d ) ( * %d )" % (east + 8000, y + 8000, y + 12000))
+    return wires
 
 
 def main():
     with open(os.path.join(HERE, "floorplan_cases.tcl"), "w") as handle:
         handle.write("set die_area {%s}\n" % " ".join("%g" % value for value in DIE))
         handle.write("set core_area {%s}\n" % " ".join("%g" % value for value in CORE))
-    for variant in ("good", "keepout_cell", "keepout_wire", "pin_side", "macro_facing", "plain_flop", "layer"):
+    for variant in ("good", "keepout_cell", "keepout_wire", "pin_side", "macro_facing", "plain_flop", "layer",
+                    "routed_good", "routed_keepout_wire", "routed_layer"):
         with open(os.path.join(HERE, "floorplan_%s.def" % variant), "w") as handle:
             handle.write(layout(variant))
 
