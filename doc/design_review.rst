@@ -395,9 +395,10 @@ and ``+test=lost_line`` runs it alone. Its parts are named below.
      - The read patch is skipped while APPLYING is 1.
      - open then
      - Settled: v1.1 holds every read until APPLYING falls, so a LOST_LINE
-       read during APPLY waits and then returns the log. Noticed: for the
-       same reason ``PROBE_STATUS.APPLYING`` can never read 1, which the
-       interface specification does not say (v1.1, left as it is).
+       read during APPLY waits and then returns the log. For the same
+       reason ``PROBE_STATUS.APPLYING`` can never read 1. The interface
+       specification now says both (AXI against the probe's APPLY), and
+       the v1.1 RTL is left as it is.
      - Not covered by a test of its own.
    * - O3
      - The order of the patched read bits is set by the ECO script.

@@ -605,7 +605,8 @@ Register map
      - [3:0] NIBBLE_DONE per bit, [4] LANE_DONE, [5] MAP_FULL (rank 33),
        [11:6] RANK, [12] NIBBLE_ERR, [13] LANE_ERR, [14] MAP_ERR,
        [15] SAMPLING (armed, waiting for or working on a sample),
-       [16] APPLYING, [17] CONST_MISSING.
+       [16] APPLYING (always 0 when read, see AXI against the probe's APPLY),
+       [17] CONST_MISSING.
    * - 0x308
      - PROBE_MISSING
      - RO
@@ -816,8 +817,9 @@ AXI against the probe's APPLY
 -----------------------------
 
 While ``APPLYING`` = 1, AXI map writes, ARM, APPLY and setting
-``STORE_EN`` get SLVERR and change nothing. AXI reads are served, and a read
-of a register that APPLY writes returns the old or the new value. The probe
+``STORE_EN`` get SLVERR and change nothing. An AXI read waits until APPLY
+has ended (at most 128 core cycles) and then returns the new values. A read
+of ``PROBE_STATUS`` therefore never shows ``APPLYING`` = 1. The probe
 takes no samples while it applies.
 
 Status bits and register accesses
