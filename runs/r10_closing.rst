@@ -147,8 +147,8 @@ measured. Nothing was open.
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS dlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.0 is declared on e22369b and tagged ``v1.0``. Nothing went into
-the pending list.
+Release 1.0 is declared on e22369b. Its tag ``v1.0`` was made in a working
+clone and is not in the repository. Nothing went into the pending list.
 
 What failed or went unchecked
 -----------------------------

@@ -163,8 +163,8 @@ measured. Nothing was open.
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS dlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.1 is declared on b00e1f2 and tagged ``v1.1``. Nothing went into
-the pending list.
+Release 1.1 is declared on b00e1f2. Its tag ``v1.1`` was made in a working
+clone and is not in the repository. Nothing went into the pending list.
 
 What failed or went unchecked
 -----------------------------
