@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst	2026-12-24 03:50:04.178409470 +0000
-+++ b/tb/README.rst	2026-12-24 03:50:04.186718994 +0000
-@@ -48,6 +48,25 @@
++++ b/tb/README.rst	2026-12-24 09:24:59.242107816 +0000
+@@ -48,6 +48,32 @@
  that reads not valid must come with ``STATUS.OVERFLOW``. Everywhere else the line must be
  valid and ``OVERFLOW`` must stay clear.
  
@@ -24,10 +24,17 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +Logging that entry, as well as or in place of the right one, changes ``COUNT`` or
 +``SLOT``.
 +
++Whether a lone pair of same-phase writes loses a word depends on which beat the read
++engine offers when the pair's first chunk reaches the banks, and the bench cannot choose
++that beat from the compute port. A pair that loses nothing leaves words queued that hold
++the beats back by three core cycles, so a second pair an even number of cycles later
++meets the other beat. Under one of the two beats every burst order drops, so of two such
++pairs at least one loses its line. The rounds with the clock gates closed rely on this.
++
  AXI outputs are taken at the core edge that is a cfg edge, before that edge updates the
  core flops. AXI ready must be low from 6 core cycles after ``rst_core_n`` falls until a core
  cycle after it rises, and ``cmp_req_ready`` from 9 core cycles after. In a cmp reset,
-@@ -59,7 +78,10 @@
+@@ -59,7 +85,10 @@
  ----
  
  Every run gets ``+period_ns`` of ``clk_core`` last. ``clk_cmp`` is 1.25 ns, at a random
@@ -39,7 +46,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  ==================================  ==============================================================
  run                                 covers
-@@ -101,8 +123,22 @@
+@@ -101,8 +130,25 @@
                                      ``STATUS.OVERFLOW``, lost lines reading not valid, and only
                                      the younger line of a pair lost; pairs a phase apart with a
                                      ahead and then b ahead, where only the one decoded second may
@@ -56,17 +63,20 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                                    a ``LOST_LINE`` read racing the clear (old value or 0); a b
 +                                    write missing a data phase (not the first) that then loses a
 +                                    word, and a lone write missing a phase (``DATA_GAP`` only,
-+                                    log 0); drops and clears after 40 idle cycles; refused writes
-+                                    to ``LOST_LINE``, a write of 0 to ``OVERFLOW`` and a store
-+                                    disable that leave it, and a core reset that clears it; rows
-+                                    of pairs in both halves, with a and then b as the younger
-+                                    write, under every word pair in chunk 0, each logged exactly
++                                    log 0); three rounds of drops and clears with the clock gates
++                                    closed (``BUSY`` clear, then 40 idle cycles), each with two
++                                    pairs 10 core cycles apart and at least one lost line;
++                                    refused writes to ``LOST_LINE``, a write of 0 to ``OVERFLOW``
++                                    and a store disable that leave it, and a core reset that
++                                    clears it; rows of pairs in both halves, with a and then b as
++                                    the younger write, under every word pair in chunk 0, each
++                                    logged exactly
  ``+test=inflight +seed=7``          WRP and store disable between a write's decode and its last
                                      SRAM write at ``WR_LAT`` 63; ``STATUS.BUSY``; the 20-cycle
                                      valid rule at ``WR_LAT`` 63 and 9; full-rate writes at
 diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
 --- a/tb/dlt_tb_env.sv	2026-12-24 03:50:04.179764862 +0000
-+++ b/tb/dlt_tb_env.sv	2026-12-24 03:50:04.187583025 +0000
++++ b/tb/dlt_tb_env.sv	2026-12-24 09:29:38.593717820 +0000
 @@ -108,6 +108,17 @@
      longint    last_cmd_phase [2];
      bit        burst_starts [2][longint];
@@ -298,7 +308,7 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
            reg_write(A_STATUS, 32'hF);
          end
          note($sformatf("pairs with %s a phase ahead: %0d lines of a and %0d of b lost", lead ? "b" : "a",
-@@ -1996,6 +2083,412 @@
+@@ -1996,6 +2083,425 @@
        end
      endtask
  
@@ -543,38 +553,51 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
 +    endtask
 +
 +    // With FORCE_ON clear, drops and clears that come after every regional clock gate has
-+    // been idle long enough to close: DFI idle while the reads go on, then the pair.
++    // been idle long enough to close: no write in flight and DFI idle while the reads go
++    // on, then two pairs 10 core cycles apart. A lone pair may drop under only one of the
++    // two read beats, and a pair that drops nothing holds the beats back by three cycles,
++    // so the second pair meets the other beat.
 +    task idle_gates();
 +      clear_tallies();
-+      for (int round = 0; round < 6 && gate_drops < 2; round++) begin
++      for (int round = 0; round < 3; round++) begin
 +        longint      first;
 +        logic [31:0] value;
 +        logic [31:0] d;
-+        wait_cycles(40);
-+        start_pairs(1, 8, 100, 8'hFF, 80, first);
++        gates_closed("clock gates, before the pairs");
++        start_pairs(2, 20, 100, 8'hFF, 80, first);
 +        collect_pairs("clock gates");
 +        wait_cycles(40);
 +        read_lost_line("clock gates", value, d);
-+        expect_log("clock gates", value, lost_count(1), last_lost_slot(1));
-+        if (younger_lost[0]) gate_drops = gate_drops + 1;
++        expect_log("clock gates", value, lost_count(2), last_lost_slot(2));
++        note($sformatf("clock gates: %0d of 2 lines of b lost, LOST_LINE %h", lost_count(2), value));
++        if (lost_count(2) == 0) fail("clock gates: no write lost a word after the gates had closed");
++        gate_drops = gate_drops + lost_count(2);
 +
 +        // clear with everything idle, and again with only reads going on
-+        wait_cycles(40);
++        gates_closed("clock gates, before the clear");
 +        reg_write(A_STATUS, 32'h2);
 +        read_lost_line("clock gates", value, d);
 +        if (value != 0 || d[S_OVERFLOW])
 +          fail($sformatf("clock gates: LOST_LINE %h, STATUS %h after a clear with the gates closed", value, d));
-+        if (younger_lost[0]) begin
-+          repeat (40) void'(read_pa(reader_pa()));
-+          wait_cycles(20);
-+          reg_write(A_STATUS, 32'h2);
-+          read_lost_line("clock gates", value, d);
-+          if (value != 0) fail($sformatf("clock gates: LOST_LINE %h after a clear under reads", value));
-+          drain();
-+        end
++        repeat (40) void'(read_pa(reader_pa()));
++        wait_cycles(20);
++        reg_write(A_STATUS, 32'h2);
++        read_lost_line("clock gates", value, d);
++        if (value != 0) fail($sformatf("clock gates: LOST_LINE %h after a clear under reads", value));
++        drain();
 +        check_status("clock gates");
 +      end
-+      if (gate_drops == 0) fail("clock gates: no write lost a word after the gates had closed");
++      note($sformatf("clock gates: %0d lines lost in 3 rounds", gate_drops));
++    endtask
++
++    // The gates close once the units are idle. STATUS.BUSY clear shows that no write is in
++    // flight, and nothing reaches the block for 40 core cycles after that read.
++    task gates_closed(string where);
++      logic [31:0] d;
++      if (!hosts_idle() || !cmp.idle()) fail($sformatf("%s: DFI or compute traffic still going", where));
++      reg_read(A_STATUS, d);
++      if (d[S_BUSY]) fail($sformatf("%s: STATUS %h, a write still in flight", where, d));
++      wait_cycles(40);
 +    endtask
 +
 +    // Rows of pairs in both halves, with b and then a as the younger write, and chunk 0
@@ -711,7 +734,7 @@ diff -ruN a/tb/dlt_tb_env.sv b/tb/dlt_tb_env.sv
      // ---------------------------------------------------------------------------
      // writes in flight when their line is cleared
  
-@@ -2529,7 +3022,11 @@
+@@ -2529,7 +3035,11 @@
          "basic":    test_basic();
          "probe":    test_probe(map_index);
          "races":    test_races();
