@@ -246,3 +246,14 @@ has a short record in this folder.
      - 58,177 / 80,554 (dlt); 59,044 / 81,310 (dlt-eco1)
      - 12,294.8 (dlt); 12,377.2 (dlt-eco1)
      - eco1_lost_line.rst
+   * - R13
+     - dc73d22 (clean checkout), release 1.2
+     - as R12, whole sign-off of dlt and dlt-eco1 with --record, SIGNOFF PASS for both, own checks on both layouts; release run of dlt-eco1 SIGNOFF PASS
+     - +95.7 (dlt), +52.0 (dlt-eco1)
+     - 0
+     - dlt +26.8 / +11.1; dlt-eco1 FF +10.5
+     - 0
+     - 0 router; 0 in the deck
+     - 58,177 / 80,554 (dlt); 59,044 / 81,310 (dlt-eco1)
+     - 12,294.8 (dlt); 12,377.2 (dlt-eco1)
+     - r13_release_1_2.rst

@@ -25,10 +25,11 @@ Two configurations are signed off from one clean checkout: `dlt`, the block
 of release 1.1, and `dlt-eco1`, release 1.2, which adds the LOST_LINE
 register (0x024) to the same routed layout as an engineering change order.
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-43664be (run R12) rebuilt both, ran the sign-off command on each and ran
-the project's own checks on both layouts: SIGNOFF PASS for `dlt` (28 passed, frozen, antenna, rebuilt, levels, faults and record not applicable) and SIGNOFF PASS for `dlt-eco1` (29 passed, the frozen check and the ECO's goals among them; antenna, rebuilt, levels, faults and record not applicable), with the lock compared for both. The project's own checks passed on both layouts in the same run: the clock report, the floorplan and scan check, the four-state reset check, scan shift through all 16 chains of each final netlist, the `scan_en` settling, and the hand-off views with the delivered SDC cross-check. `signoff/pending` is empty. Commits after 43664be change documents and records only.
+dc73d22 (run R13, which reproduced R12 exactly) rebuilt both, ran the sign-off command on each and ran
+the project's own checks on both layouts: SIGNOFF PASS for `dlt` (28 passed, frozen, antenna, rebuilt, levels, faults and record not applicable) and SIGNOFF PASS for `dlt-eco1` (29 passed, the frozen check and the ECO's goals among them; antenna, rebuilt, levels, faults and record not applicable), with the lock compared for both. The project's own checks passed on both layouts in the same run: the clock report, the floorplan and scan check, the four-state reset check, scan shift through all 16 chains of each final netlist, the `scan_en` settling, and the hand-off views with the delivered SDC cross-check. `signoff run signoff/dlt-eco1.toml --release` on the same build gave SIGNOFF PASS (30 passed). `signoff/pending` is empty. Commits after dc73d22 change our own floorplan check, the ECO's bench patch and documents, not the layout.
 Every figure in the first table comes from run R11 and is unchanged in R12
-(`runs/signoff.csv`); the second table's come from run R12
+and R13 (`runs/signoff.csv`); the second table's come from run R12 and are
+unchanged in R13
 ([record](runs/eco1_lost_line.rst)). The RTL of release 1.1 is frozen as of
 commit 3f175c3; release 1.2 changes it only through `eco/`.
 
@@ -56,7 +57,7 @@ commit 3f175c3; release 1.2 changes it only through `eco/`.
 | power on the workload | | 167.5 mW at TT (149.4 mW in the macros) |
 | placed cells | about 50,000 (estimate) | 80,554 placed and routed with the clock tree and hold buffers, 58,177 synthesized, `WQ_DEPTH` = 1 ([growth by stage](doc/specification.rst)) |
 
-### Release 1.2, `dlt-eco1` (run R12)
+### Release 1.2, `dlt-eco1` (runs R12 and R13)
 
 The ECO's own targets are goals in `signoff/dlt-eco1.toml`, at twice the
 estimates that the specification derived before the first trial
@@ -78,7 +79,7 @@ v1.1 met, with the same locked limits.
 | regional gates against plan | within 25 ps | 7.0 to 8.9 ps early |
 | port registers, gated share | 20 ps, at least 90% | dfi 3.5 / 3.7, cmp 5.6 / 4.7, axi 1.1 / 1.2 ps; 99.2% of flops gated |
 | scan shift through every chain, four-state reset check | pass | SCAN PASS, 16 chains of 545 to 1,026 flops, 16,921 bits; XCHECK PASS |
-| floorplan check (chains within one flop) | pass | pass: 15 core chains of 1,025 to 1,026 flops, outline, pins, macros |
+| floorplan check (chains within one flop) | pass | pass: 15 core chains of 1,025 to 1,026 flops, outline, pins, macros; keep-out and layers on the routed DEF pass with the check of commit f355858 (run by hand on R13's layout) |
 | static IR drop | 2% per rail | 1.12% VDD, 0.92% VSS |
 | DRC, LVS, routing | as v1.1 | 0 markers outside the stock classes (sign-off's sample), LVS and routing pass |
 | mutants on the patched copy | 85% / 70% | 28 of 30 / 19 of 20, the survivors v1.1's three; coverage 99.0% lines, 98.8% branches |
@@ -97,21 +98,23 @@ the hold ECO, fill and GDS, the hand-off views (`make views`), the delivered
 SDC files and their cross-check, the whole sign-off of release 1.1, and the
 first ECO with its own configuration, views and checks.
 
-Open: the release run of 1.2 (`signoff run signoff/dlt-eco1.toml --release`)
-was not made, so release 1.2 is signed off in R12 but has not passed the
-release bars. Three surviving mutants (26, 30 and 106 of v1.1; 27, 31 and 106
-in the patched copy's numbering) are listed with their reasons in
-[tb/README.rst](tb/README.rst). The floorplan check of the ECO layout leaves
-out the keep-out and layer items, which judge a placed DEF and fail on any
-routed one, v1.1's included. v1.1's clock-gate clones put up to 49 pins on
-some `scan_en` nets after the tree, above the check's 32 (the check judges
-v1.1 at placement, and the ECO adds no pin to them). We hold the clock to
-margins tighter than the specification's and check them on other placements
-as well ([runs/clock_margins.rst](runs/clock_margins.rst)); on a third
-placement of v1.1 (density 0.58) the latest core register came at 340.7 ps,
-9.3 ps under its 350 ps target instead of our 15 ps. The lost-line test's
-gate step depends on the seed for its drop (`+test=lost_line +seed=5`, which
-no sign-off run uses, fails it).
+Open: nothing in the sign-off. Three surviving mutants (26, 30 and 106 of
+v1.1; 27, 31 and 106 in the patched copy's numbering) are listed with their
+reasons in [tb/README.rst](tb/README.rst). v1.1's clock-gate clones put up to
+50 pins on some `scan_en` nets after the tree, above the check's 32 for new
+nets (the ECO adds no pin to them). We hold the clock to margins tighter than
+the specification's and check them on other placements as well
+([runs/clock_margins.rst](runs/clock_margins.rst)); on a third placement of
+v1.1 (density 0.58) the latest core register came at 340.7 ps, 9.3 ps under
+its 350 ps target instead of our 15 ps. 28 of the ECO's scan links run 46 to
+104 um.
+
+Since the release commit, the floorplan check also reads routed DEFs
+(keep-out and layers pass on R13's v1.1 and ECO layouts, run by hand), the
+lost-line test's clock-gate step drops at every seed, and the interface
+specification says that `PROBE_STATUS.APPLYING` always reads 0
+([record](runs/r13_release_1_2.rst)). These commits have not had a whole
+sign-off.
 
 ## Releases
 
@@ -123,11 +126,13 @@ no release is tagged here.
 |---|---|---|---|---|
 | 1.0 | e22369b | R10 | first signed-off layout | none in the repository |
 | 1.1 | b00e1f2 | R11 | clock tree script only: ingress and banks roots beside their gates, crossbar registers delayed toward the core mean ([record](runs/r11_closing.rst)) | none in the repository |
-| 1.2 | 43664be | R12 | first ECO on 1.1's layout: the LOST_LINE register, patches in `eco/` ([record](runs/eco1_lost_line.rst)) | none |
+| 1.2 | dc73d22 | R13 | first ECO on 1.1's layout: the LOST_LINE register, patches in `eco/` ([record](runs/eco1_lost_line.rst), [closing](runs/r13_release_1_2.rst)) | none |
 
 Release 1.1's closing run also took `signoff run signoff/dlt.toml --release`
-with SIGNOFF PASS (29 passed, the record among them). Release 1.2 (commit 43664be, run R12) gave SIGNOFF PASS for both
-configurations in the closing run; its release run is open (see Open).
+with SIGNOFF PASS (29 passed, the record among them). Release 1.2 (commit
+dc73d22, run R13, the code of R12's 43664be) gave SIGNOFF PASS for both
+configurations in the closing run, and `signoff run signoff/dlt-eco1.toml
+--release` gave SIGNOFF PASS (30 passed, the record among them).
 
 Against 1.0 only the clock tree script changed in 1.1; the core skew fell
 from 72.7 to 48.1 ps and the worst setup slack rose from +64.1 to +95.7 ps.
