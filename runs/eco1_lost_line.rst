@@ -138,7 +138,7 @@ v1.1's (26, 30 and 106 in v1.1's numbering, 27, 31 and 106 here), with their
 reasons in ``tb/README.rst``. ``+test=lost_line +seed=5``, which no sign-off
 run uses, fails in its gate step because no write lost a word after the gates
 closed. That step depends on the seed for its drop and is a known weakness of
-the test.
+the test, mended in commit b5d9648 (``r13_release_1_2.rst``).
 
 Closing run R12
 ---------------
