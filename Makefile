@@ -4,7 +4,27 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/tools/eco.mk
 
-BUILD ?= $(PROJECT_DIR)/build/dlt
+# Releases
+# Each release keeps its flow settings and its own build folders. Release 1.2
+# is release 1.1's flow, whose settings are flow/config.mk alone, with the
+# first ECO; a later release adds a settings file on top of it.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
+RELEASE_ROOT = $(PROJECT_DIR)/build
+FLOW_CONFIG = flow/config.mk
+FLOW_INPUTS = flow/config.mk
+else
+RELEASE_ROOT = $(PROJECT_DIR)/build/$(RELEASE)
+FLOW_CONFIG = flow/release-$(RELEASE).mk
+FLOW_INPUTS = flow/config.mk $(FLOW_CONFIG) $(RELEASE_HOOKS_$(RELEASE))
+endif
+RELEASE_HOOKS_1.3 = flow/grt_setup_only.tcl
+ifeq ($(wildcard $(PROJECT_DIR)/$(FLOW_CONFIG)),)
+$(error Release $(RELEASE) has no settings file $(FLOW_CONFIG))
+endif
+SIGNOFF_DEFINES = -D release=$(RELEASE) -D base=$(patsubst $(PROJECT_DIR)/%,%,$(RELEASE_ROOT))
+
+BUILD ?= $(RELEASE_ROOT)/dlt
 DESIGN_JSON ?= $(PROJECT_DIR)/design.json
 THREADS ?= 8
 SIGNOFF_FLAGS ?=
@@ -22,22 +42,22 @@ LOGS = $(ORFS_DIR)/logs/asap7/dlt/base
 # The stock flow, driven stage by stage: its own checks on file dates are
 # bypassed by the do- targets, and the stages below rerun on content instead.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ORFS_DIR) \
+  DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) WORK_HOME=$(ORFS_DIR) \
   SYNTH_NETLIST_FILES=$(NETLIST) NUM_CORES=$(THREADS)
 
 RTL_FILES = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["inc"]))' $(DESIGN_JSON))
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc $(FLOW_INPUTS) flow/floorplan.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/grid_check.tcl tools/tools.mk
-PLACE_INPUTS = $(BUILD)/floorplan/dlt.odb constraints/func.sdc flow/config.mk flow/place.tcl \
+PLACE_INPUTS = $(BUILD)/floorplan/dlt.odb constraints/func.sdc $(FLOW_INPUTS) flow/place.tcl \
   flow/scan_stitch.tcl
 CTS_INPUTS = $(BUILD)/place/dlt.odb $(BUILD)/floorplan/clock_gate_plan.tsv constraints/func.sdc \
-  constraints/shift.sdc flow/config.mk flow/cts.tcl flow/clock_procs.tcl flow/shift_hold.tcl
-ROUTE_INPUTS = $(BUILD)/cts/dlt.odb flow/config.mk flow/route_layers.tcl
+  constraints/shift.sdc $(FLOW_INPUTS) flow/cts.tcl flow/clock_procs.tcl flow/shift_hold.tcl
+ROUTE_INPUTS = $(BUILD)/cts/dlt.odb $(FLOW_INPUTS) flow/route_layers.tcl
 ECO_INPUTS = $(BUILD)/route/dlt.odb flow/eco_hold.tcl flow/route_layers.tcl constraints/func.sdc \
-  constraints/shift.sdc flow/config.mk tools/tools.mk
-FINAL_INPUTS = $(BUILD)/eco/dlt.odb flow/config.mk
+  constraints/shift.sdc $(FLOW_INPUTS) tools/tools.mk
+FINAL_INPUTS = $(BUILD)/eco/dlt.odb $(FLOW_INPUTS)
 
 # Stage restart by content
 # A stage runs when the hash of its inputs' content differs from the one
@@ -103,7 +123,7 @@ equiv: place
 	  $(EQUIV_SCRIPT) && touch $(BUILD)/equiv/pass)
 
 early: place
-	signoff run signoff/dlt.toml --early $(BUILD)/place/dlt.def --out $(BUILD)/signoff/early -j $(THREADS)
+	signoff run signoff/dlt.toml $(SIGNOFF_DEFINES) --early $(BUILD)/place/dlt.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 CHECK_FLOORPLAN_DEF ?= $(BUILD)/floorplan/dlt.def
 CHECK_PLACED_DEF ?= $(BUILD)/place/dlt.def
@@ -229,7 +249,7 @@ clock-trees: final
 # layout. openroad stands in for the router in those sessions, because the
 # port-budget helper picks the same reference registers as sign-off only there.
 VIEWS = $(BUILD)/views
-SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff/dlt
+SIGNOFF_OUT ?= $(RELEASE_ROOT)/signoff/dlt
 
 views: final clock-report
 	rm -rf $(VIEWS) $(BUILD)/reports/delivered_sdc && mkdir -p $(VIEWS) $(BUILD)/reports/delivered_sdc
@@ -267,12 +287,12 @@ views: final clock-report
 # folder. The added logic is synthesized on its own and put into the routed
 # v1.1 layout by flow/eco1.tcl, then repaired one mode and corner a session
 # and filled. The v1.1 build stays where it is, so both are signed off.
-ECO1 = $(PROJECT_DIR)/build/eco1
+ECO1 = $(RELEASE_ROOT)/eco1
 ECO1_SRC = $(ECO1)/src
 ECO1_RESULTS = $(ECO1)/orfs/results/asap7/dlt/base
 ECO1_REPORTS = $(ECO1)/orfs/reports/asap7/dlt/base
 ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ECO1)/orfs \
+  DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) WORK_HOME=$(ECO1)/orfs \
   SYNTH_NETLIST_FILES=$(ECO1)/synth/dlt.v NUM_CORES=$(THREADS)
 ECO1_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/eco/*.patch))
 ECO1_SRC_INPUTS = design.json $(ECO1_PATCHES) \
@@ -318,7 +338,7 @@ eco1-delta: eco1-src
 # The patch on v1.1's routed, hold-repaired and filled layout
 eco1-patch: final eco1-delta
 	$(call stage,eco1-patch,$(BUILD)/final/dlt.odb $(BUILD)/place/scan_chains.tsv $(ECO1)/delta/cells.tcl \
-	  flow/eco1.tcl flow/route_layers.tcl flow/config.mk tools/tools.mk,\
+	  flow/eco1.tcl flow/route_layers.tcl $(FLOW_INPUTS) tools/tools.mk,\
 	  $(ECO1)/patch/dlt.odb $(ECO1)/place/scan_chains.tsv,\
 	  rm -rf $(ECO1)/patch $(ECO1)/place $(ECO1)/orfs && mkdir -p $(ECO1)/patch $(ECO1)/place $(ECO1_RESULTS) && \
 	  cp $(BUILD)/final/dlt.sdc $(ECO1_RESULTS)/5_route.sdc && \
@@ -334,7 +354,7 @@ eco1-patch: final eco1-delta
 # v1.1 cell held
 eco1-repair: eco1-patch
 	$(call stage,eco1-repair,$(ECO1)/patch/dlt.odb $(ECO1)/patch/start_cells.txt flow/eco1_repair.tcl \
-	  flow/route_layers.tcl constraints/func.sdc constraints/shift.sdc flow/config.mk tools/tools.mk,\
+	  flow/route_layers.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_INPUTS) tools/tools.mk,\
 	  $(ECO1)/eco/dlt.odb $(ECO1)/eco/eco1_repair.rpt,\
 	  rm -rf $(ECO1)/eco && mkdir -p $(ECO1)/eco && \
 	  layout=$(ECO1)/patch/dlt.odb && \
@@ -351,7 +371,7 @@ eco1-repair: eco1-patch
 # Fill, final report and GDS of the ECO layout, in the same layout of folders
 # as v1.1, so that the checks below take BUILD=$(ECO1)
 eco1: eco1-repair eco1-synth
-	$(call stage,eco1-final,$(ECO1)/eco/dlt.odb flow/config.mk,$(ECO1)/final/dlt.def $(ECO1)/final/dlt.gds,\
+	$(call stage,eco1-final,$(ECO1)/eco/dlt.odb $(FLOW_INPUTS),$(ECO1)/final/dlt.def $(ECO1)/final/dlt.gds,\
 	  rm -rf $(ECO1)/final $(ECO1)/floorplan && mkdir -p $(ECO1)/final $(ECO1)/floorplan && \
 	  cp $(BUILD)/floorplan/clock_gate_plan.tsv $(BUILD)/floorplan/dlt.def $(ECO1)/floorplan/ && \
 	  cp $(ECO1)/eco/dlt.odb $(ECO1_RESULTS)/5_route.odb && cp $(BUILD)/final/dlt.sdc $(ECO1_RESULTS)/5_route.sdc && \
@@ -362,7 +382,7 @@ eco1: eco1-repair eco1-synth
 	$(MAKE) -o final picture BUILD=$(ECO1)
 
 # Hand-off views of the ECO layout, after its sign-off run
-ECO1_SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff/dlt-eco1
+ECO1_SIGNOFF_OUT ?= $(RELEASE_ROOT)/signoff/dlt-eco1
 
 eco1-views:
 	$(MAKE) -o final views BUILD=$(ECO1) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
@@ -389,7 +409,7 @@ signoff:
 	rm -rf $(BUILD) $(ECO1)
 	$(MAKE) final picture
 	status=0; \
-	signoff run signoff/dlt.toml --out build/signoff/dlt -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dlt.toml $(SIGNOFF_DEFINES) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) scan-enable || status=1; \
 	$(MAKE) check-floorplan || status=1; \
@@ -398,7 +418,7 @@ signoff:
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/dlt.v SCAN_DIR=$(BUILD)/scan_final || status=1; \
 	$(MAKE) eco1 || status=1; \
-	signoff run signoff/dlt-eco1.toml --out build/signoff/dlt-eco1 -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dlt-eco1.toml $(SIGNOFF_DEFINES) --out $(ECO1_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco1-views || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	exit $$status
@@ -406,7 +426,7 @@ signoff:
 ci-flow: synth floorplan place equiv check-floorplan early
 
 ci: ci-eco1
-	signoff run signoff/dlt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j $(THREADS)
+	signoff run signoff/dlt.toml $(SIGNOFF_DEFINES) --only lock,design,bench,mutants,coverage --out $(RELEASE_ROOT)/signoff/ci -j $(THREADS)
 	python3 -m pytest -q model scripts tests/xcheck
 	$(MAKE) ci-flow
 	DLT_BUILD=$(BUILD) python3 -m pytest -q tests/scan
@@ -414,7 +434,7 @@ ci: ci-eco1
 # The ECO configuration's lock, design and bench on the patched copy, and the
 # patched model's tests
 ci-eco1: eco1-src
-	signoff run signoff/dlt-eco1.toml --only lock,design,bench --out build/signoff/ci-eco1 -j $(THREADS)
+	signoff run signoff/dlt-eco1.toml $(SIGNOFF_DEFINES) --only lock,design,bench --out $(RELEASE_ROOT)/signoff/ci-eco1 -j $(THREADS)
 	cd $(ECO1_SRC) && python3 -m pytest -q model
 
 model:

@@ -1,40 +1,27 @@
 # First ECO (LOST_LINE, release 1.2) on the routed v1.1 layout. The limits are
 # the locked ones of dlt. The design and bench are the patched copy that
 # make eco1-src writes (its design.json with paths from the project's root), and everything below the files is as in dlt.toml.
-include = "signoff/dlt.limits.toml"
+include = ["signoff/dlt.limits.toml", "signoff/goals/dlt-eco1-$release.toml"]
 name = "dlt-eco1"
-design = "build/eco1/design.json"
+design = "$base/eco1/design.json"
 patience = 3
 
+# Release and the folder that holds its builds, as make passes them
+[vars]
+release = "1.2"
+base = "build"
+
 [files]
-synth = "build/eco1/synth/dlt.v"
-def = "build/eco1/final/dlt.def"
-gds = "build/eco1/final/dlt.gds"
+synth = "$base/eco1/synth/dlt.v"
+def = "$base/eco1/final/dlt.def"
+gds = "$base/eco1/final/dlt.gds"
 
 # The ECO starts from v1.1's routed, hold-repaired and filled layout, and no
 # cell of it may move or go. The comparison leaves filler cells out, so the
 # fillers that the added cells replace need no exception.
 [frozen]
-start = "build/dlt/final/dlt.def"
+start = "$base/dlt/final/dlt.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-
-# Twice the estimates that the specification derives before the ECO
-# (Engineering change orders, Estimate)
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 6800
-
-[[goal]]
-figure = "cells_removed"
-max = 1900
-
-[[goal]]
-figure = "nets_rerouted"
-max = 3000
 
 [[mode]]
 name = "func"
@@ -54,15 +41,15 @@ uncertainty_ns = [0.008, 0.3]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/eco1/src/tb/models/fakeram_256x64.v"]
+model = ["$base/eco1/src/tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/eco1/src/tb/models/fakeram_256x128.v"]
+model = ["$base/eco1/src/tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/eco1/src/tb/models/fakeregfile_64x64.v"]
+model = ["$base/eco1/src/tb/models/fakeregfile_64x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,11 +1,16 @@
-include = "signoff/dlt.limits.toml"
+include = ["signoff/dlt.limits.toml", "signoff/goals/dlt-$release.toml"]
 design = "design.json"
 patience = 3
 
+# Release and the folder that holds its builds, as make passes them
+[vars]
+release = "1.2"
+base = "build"
+
 [files]
-synth = "build/dlt/synth/dlt.v"
-def = "build/dlt/final/dlt.def"
-gds = "build/dlt/final/dlt.gds"
+synth = "$base/dlt/synth/dlt.v"
+def = "$base/dlt/final/dlt.def"
+gds = "$base/dlt/final/dlt.gds"
 
 [[mode]]
 name = "func"
