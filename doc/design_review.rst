@@ -405,3 +405,58 @@ and ``+test=lost_line`` runs it alone. Its parts are named below.
      - open then
      - Sign-off's equivalence of the ECO layout with the patched RTL.
      - Sign-off's ``equiv`` check.
+
+Area and power recovery (release 1.3)
+-------------------------------------
+
+The recovery plan for release 1.3 was reviewed before its first trial. It
+cuts hold and repair buffers at their cause on the frozen RTL, and keeps
+every constraint, limit and margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Targets of 5,000 hold buffers under a total of 70,000 cells left only
+       about 3,200 cells for every other kind of growth, and goals set
+       against release 1.2's figures passed with no change at all.
+     - medium
+     - The targets are at most 5,000 hold buffers and 72,000 routed cells,
+       counted by ``scripts/cell_growth.py`` without taps, fillers and
+       macros, and goals of at most 11,400 um2 of cell area and 166.0 mW.
+     - The growth table and the goals of release 1.3's release run.
+   * - K2
+     - A routed hold aim of only the difference between the flow's timer and
+       sign-off's puts sign-off hold at FF near 0 ps, below our own +7.0 ps.
+     - high
+     - The routed aim is +7.0 ps plus that measured difference.
+     - Sign-off hold at FF in both modes.
+   * - K3
+     - On density 0.58, release 1.1's own flow already misses our 335 ps for
+       the latest core register (340.7 ps).
+     - medium
+     - No figure may be worse than release 1.1's flow gave on the same
+       placement, and the specification's 350, 420 and 25 ps hold there.
+     - The clock report on all three placements.
+   * - K4
+     - The ECO's repair pads every endpoint under its margin, the base's
+       included, so on a base repaired to a lower aim it would add about
+       2,900 buffers and reroute over 4,500 nets.
+     - high
+     - The ECO repairs only the cones that it adds or touches, with the
+       base's own aim.
+     - The ECO's frozen figures and goals on the new base.
+   * - K5
+     - Flow settings edited in place change the default build at once, so
+       release 1.2 could no longer be rebuilt.
+     - high
+     - Settings stand per release with their own build folders, and the
+       default stays release 1.2's until release 1.3 passes.
+     - A default build after the recovery's commits giving 1.2's figures,
+       and a build of release 1.3 giving its own.
