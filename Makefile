@@ -18,7 +18,7 @@ RELEASE_ROOT = $(PROJECT_DIR)/build/$(RELEASE)
 FLOW_CONFIG = flow/release-$(RELEASE).mk
 FLOW_INPUTS = flow/config.mk $(FLOW_CONFIG) $(RELEASE_HOOKS_$(RELEASE))
 endif
-RELEASE_HOOKS_1.3 = flow/grt_setup_only.tcl
+RELEASE_HOOKS_1.3 = flow/grt_repair.tcl
 ifeq ($(wildcard $(PROJECT_DIR)/$(FLOW_CONFIG)),)
 $(error Release $(RELEASE) has no settings file $(FLOW_CONFIG))
 endif

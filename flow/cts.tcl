@@ -645,7 +645,17 @@ set ::clock_tree_built 1
 source $::env(DLT_SDC)
 estimate_parasitics -placement
 report_gates "Gate arrivals before repair, ps at SS"
-repair_timing_helper
+
+# Where a release frees the hold cells, they serve hold repair alone, so
+# setup repair runs first without them.
+if {[env_var_exists_and_non_empty DLT_HOLD_CELLS]} {
+  repair_timing_helper -setup
+  unset_dont_use [get_lib_cells $::env(DLT_HOLD_CELLS)]
+  repair_timing_helper -hold
+  set_dont_use [get_lib_cells $::env(DLT_HOLD_CELLS)]
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -476,8 +476,8 @@ dict for {index share} $shares {
   }
 }
 
-# Flop to chain, nearest pairs first
-set pairs {}
+# Distance from each flop to the nearest member of each chain
+set nearest {}
 foreach flop $flops {
   set location [center $flop]
   foreach index $core_chains {
@@ -489,17 +489,176 @@ foreach flop $flops {
         set best_gap $gap
       }
     }
-    lappend pairs [list $best_gap [$flop getName] $index [$best getName]]
+    dict set nearest [$flop getName] $index [list $best_gap [$best getName]]
   }
 }
+
 set placed_in {}
-foreach pair [lsort -integer -index 0 $pairs] {
-  lassign $pair gap flop_name index member_name
-  if {[dict exists $placed_in $flop_name] || [dict get $shares $index] == 0} {
-    continue
+if {[env_var_equals DLT_ECO_SCAN_NEAREST 1]} {
+  # Flop to chain by least cost matching
+  # The greedy order below leaves the last flops only far chains, so here
+  # every flop is matched to a chain slot at once. Each core chain ends with
+  # low or low + 1 members, high_count of them with low + 1, so a chain has
+  # the slots up to low and one optional slot. Dummy rows take the optional
+  # slots that stay free. The worst link is made as short as it can be
+  # first, then the total within that bound.
+  set slot_chains {}
+  set optional {}
+  set extras $high_count
+  foreach index $core_chains {
+    set length [llength [dict get $members $index]]
+    if {$length > $low + 1} {
+      utl::error FLW 976 "Chain $index is already longer than its share allows."
+    } elseif {$length == $low + 1} {
+      incr extras -1
+      continue
+    }
+    for {set slot $length} {$slot < $low} {incr slot} {
+      lappend slot_chains $index
+    }
+    lappend optional $index
   }
-  dict set placed_in $flop_name [list $index $member_name $gap]
-  dict set shares $index [expr {[dict get $shares $index] - 1}]
+  set mandatory [llength $slot_chains]
+  lappend slot_chains {*}$optional
+  set dummies [expr {[llength $optional] - $extras}]
+  if {$mandatory + $extras != [llength $flops] || $dummies < 0} {
+    utl::error FLW 977 "The chain shares do not add up to the [llength $flops] added flops."
+  }
+
+  set size [llength $slot_chains]
+  set gaps {}
+  foreach flop $flops {
+    foreach index $slot_chains {
+      lappend gaps [lindex [dict get $nearest [$flop getName] $index] 0]
+    }
+  }
+  set gaps [lsort -integer -unique $gaps]
+  set forbidden [expr {[lindex $gaps end] * ($size + 1) + 1}]
+
+  # Cost rows for a bound on the worst link
+  proc slot_costs {bound} {
+    set rows {}
+    foreach flop $::flops {
+      set row {}
+      foreach index $::slot_chains {
+        set gap [lindex [dict get $::nearest [$flop getName] $index] 0]
+        lappend row [expr {$gap <= $bound ? $gap : $::forbidden}]
+      }
+      lappend rows $row
+    }
+    for {set dummy 0} {$dummy < $::dummies} {incr dummy} {
+      lappend rows [concat [lrepeat $::mandatory $::forbidden] [lrepeat [expr {$::size - $::mandatory}] 0]]
+    }
+    return $rows
+  }
+
+  # Square assignment of least total cost, by shortest augmenting paths with
+  # row and column potentials; returns the row given each column
+  proc least_cost_assignment {costs} {
+    set n [llength $costs]
+    set infinity [expr {1 << 62}]
+    set row_potential [lrepeat [expr {$n + 1}] 0]
+    set column_potential [lrepeat [expr {$n + 1}] 0]
+    set owner [lrepeat [expr {$n + 1}] 0]
+    set way [lrepeat [expr {$n + 1}] 0]
+    for {set row 1} {$row <= $n} {incr row} {
+      lset owner 0 $row
+      set column 0
+      set reach [lrepeat [expr {$n + 1}] $infinity]
+      set used [lrepeat [expr {$n + 1}] 0]
+      while 1 {
+        lset used $column 1
+        set current [lindex $owner $column]
+        set delta $infinity
+        set next 0
+        set cost_row [lindex $costs [expr {$current - 1}]]
+        for {set j 1} {$j <= $n} {incr j} {
+          if {[lindex $used $j]} {
+            continue
+          }
+          set reduced [expr {[lindex $cost_row [expr {$j - 1}]] - [lindex $row_potential $current] - [lindex $column_potential $j]}]
+          if {$reduced < [lindex $reach $j]} {
+            lset reach $j $reduced
+            lset way $j $column
+          }
+          if {[lindex $reach $j] < $delta} {
+            set delta [lindex $reach $j]
+            set next $j
+          }
+        }
+        for {set j 0} {$j <= $n} {incr j} {
+          if {[lindex $used $j]} {
+            set i [lindex $owner $j]
+            lset row_potential $i [expr {[lindex $row_potential $i] + $delta}]
+            lset column_potential $j [expr {[lindex $column_potential $j] - $delta}]
+          } else {
+            lset reach $j [expr {[lindex $reach $j] - $delta}]
+          }
+        }
+        set column $next
+        if {[lindex $owner $column] == 0} {
+          break
+        }
+      }
+      while {$column != 0} {
+        set previous [lindex $way $column]
+        lset owner $column [lindex $owner $previous]
+        set column $previous
+      }
+    }
+    lrange $owner 1 end
+  }
+
+  proc assignment_cost {costs owner} {
+    set total 0
+    set column 0
+    foreach row $owner {
+      incr total [lindex $costs [expr {$row - 1}] $column]
+      incr column
+    }
+    return $total
+  }
+
+  # Least worst link by bisection over the distances, then least total
+  set low_index 0
+  set high_index [expr {[llength $gaps] - 1}]
+  while {$low_index < $high_index} {
+    set middle [expr {($low_index + $high_index) / 2}]
+    set costs [slot_costs [lindex $gaps $middle]]
+    if {[assignment_cost $costs [least_cost_assignment $costs]] < $forbidden} {
+      set high_index $middle
+    } else {
+      set low_index [expr {$middle + 1}]
+    }
+  }
+  set costs [slot_costs [lindex $gaps $low_index]]
+  set column 0
+  foreach row [least_cost_assignment $costs] {
+    if {$row <= [llength $flops]} {
+      set flop_name [[lindex $flops [expr {$row - 1}]] getName]
+      set index [lindex $slot_chains $column]
+      lassign [dict get $nearest $flop_name $index] gap member_name
+      dict set placed_in $flop_name [list $index $member_name $gap]
+    }
+    incr column
+  }
+} else {
+  # Flop to chain, nearest pairs first
+  set pairs {}
+  foreach flop $flops {
+    dict for {index facts} [dict get $nearest [$flop getName]] {
+      lassign $facts gap member_name
+      lappend pairs [list $gap [$flop getName] $index $member_name]
+    }
+  }
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair gap flop_name index member_name
+    if {[dict exists $placed_in $flop_name] || [dict get $shares $index] == 0} {
+      continue
+    }
+    dict set placed_in $flop_name [list $index $member_name $gap]
+    dict set shares $index [expr {[dict get $shares $index] - 1}]
+  }
 }
 set enables {}
 foreach net [$block getNets] {
@@ -687,7 +846,11 @@ puts $handle [format "%-34s %8d" "router violations" $violations]
 puts $handle [format "%-34s %8d" "run time (s)" [expr {[clock seconds] - $started}]]
 puts $handle "\nclock leaves of the added flops (flop, leaf net, distance um)"
 puts $handle [join $clock_table \n]
-puts $handle "\nscan insertion (flop, chain, after, distance um, scan_en net)"
+set links [lmap flop $flops {lindex [dict get $placed_in [$flop getName]] 2}]
+puts $handle [format "\nscan insertion, %s: longest link %.1f um, total %.1f um" \
+  [expr {[env_var_equals DLT_ECO_SCAN_NEAREST 1] ? "least cost matching" : "nearest pairs first"}] \
+  [expr {double([tcl::mathfunc::max {*}$links]) / $dbu}] [expr {double([tcl::mathop::+ {*}$links]) / $dbu}]]
+puts $handle "(flop, chain, after, distance um, scan_en net)"
 puts $handle [join $scan_table \n]
 close $handle
 puts [exec cat $stem.rpt]

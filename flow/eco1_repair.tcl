@@ -11,6 +11,12 @@ set corner $::env(CORNERS)
 # Sign-off's extraction read hold into the SRAM data pins 3.7 ps under this
 # session's (run R9: 6.3 against 10.0 ps), so the repair aims at 14 ps.
 set margin [expr {[env_var_exists_and_non_empty DLT_HOLD_MARGIN] ? $::env(DLT_HOLD_MARGIN) : 14}]
+# With the scope touched, only the ends in the cones that the ECO added or
+# changed are repaired, and the base's own ends stay as they were.
+set scope [expr {[env_var_exists_and_non_empty DLT_ECO_REPAIR_SCOPE] ? $::env(DLT_ECO_REPAIR_SCOPE) : "all"}]
+if {$scope ni {all touched}} {
+  utl::error FLW 955 "DLT_ECO_REPAIR_SCOPE is $scope, where all or touched is expected."
+}
 set project [file normalize [file join [file dirname [info script]] ..]]
 set stem $::env(REPORTS_DIR)/eco1_${mode}_${corner}
 set output $::env(RESULTS_DIR)/5_4_eco1_${mode}_${corner}.odb
@@ -19,6 +25,16 @@ read_db $::env(DLT_LAYOUT)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Cells of the v1.1 layout
+set start_cells {}
+set handle [open $::env(DLT_START_CELLS) r]
+foreach name [split [read $handle] \n] {
+  if {$name ne ""} {
+    dict set start_cells $name 1
+  }
+}
+close $handle
 
 # Fillers go back in after routing, so that legalization sees the free sites.
 remove_fillers
@@ -69,16 +85,104 @@ proc drv_count {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
 }
 set drv_before [drv_count]
+
+# Ends touched by the ECO
+# The cells that are not in the v1.1 layout are added. A v1.1 cell that
+# drives an added cell or is driven by one is reconnected: the patched D and
+# scan inputs, the scan members and patch registers that feed added logic,
+# and the loads that a repair buffer took over. Touched are the ends on
+# these cells and every end that they reach. Clock nets are left out, as
+# the clock network stays as built.
+if {$scope eq "touched"} {
+  set added_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+      dict set added_cells [$inst getName] 1
+    }
+  }
+  set reconnected {}
+  foreach name [dict keys $added_cells] {
+    foreach term [[$block findInst $name] getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {[dict exists $start_cells $other_name] &&
+            (([$term isOutputSignal] && [$other isInputSignal]) || ([$term isInputSignal] && [$other isOutputSignal]))} {
+          dict set reconnected $other_name 1
+        }
+      }
+    }
+  }
+  set touched {}
+  set seeds [get_pins -of_objects [get_cells [concat [dict keys $added_cells] [dict keys $reconnected]]]]
+  foreach pin [get_fanout -from $seeds -endpoints_only] {
+    dict set touched $pin 1
+  }
+
+  # Every other end is hidden from the repair by false paths set in this
+  # session alone. They name the data edge at the end, so that taking them
+  # back cannot match the constraints' own exceptions, which name none.
+  set untouched {}
+  set touched_count 0
+  foreach pin [sta::endpoints] {
+    set direction [get_property $pin direction]
+    if {[$pin is_top_level_port] ? $direction eq "input" : $direction eq "output"} {
+      continue
+    }
+    if {[dict exists $touched $pin]} {
+      incr touched_count
+    } else {
+      lappend untouched $pin
+    }
+  }
+  utl::info FLW 956 "[dict size $added_cells] added and [dict size $reconnected] reconnected cells,\
+    $touched_count touched ends, [llength $untouched] left out of the repair."
+}
+
+proc hide_untouched {side} {
+  if {$::scope eq "touched"} {
+    set_false_path -$side -rise_to $::untouched
+    set_false_path -$side -fall_to $::untouched
+  }
+}
+
+proc show_untouched {side} {
+  if {$::scope eq "touched"} {
+    unset_path_exceptions -$side -rise_to $::untouched
+    unset_path_exceptions -$side -fall_to $::untouched
+  }
+}
+
+# Touched ends alone, as the repair sees them
+set setup_seen $setup_before
+if {$scope eq "touched"} {
+  hide_untouched setup
+  set setup_seen [sta::worst_slack -max]
+  show_untouched setup
+  hide_untouched hold
+  set touched_before [measure]
+  lassign $touched_before - - under
+}
+
 # The added paths leave the routed layout with little setup slack at SS, so
 # the slow sessions repair them to a margin that covers the 3 ps seen between
 # this session's timer and sign-off's.
 set setup_margin 30
-if {$under == 0 && ($corner ne "slow" || ($setup_before >= $setup_margin && $drv_before == 0))} {
+if {$under == 0 && ($corner ne "slow" || ($setup_seen >= $setup_margin && $drv_before == 0))} {
   file copy -force $::env(DLT_LAYOUT) $output
-  write_report [list $title \
+  set lines [list $title \
     [format "worst hold slack %.1f ps, setup slack %.1f ps: nothing to repair, layout unchanged" \
-      $hold_before $setup_before] \
-    [format "run time %d s" [expr {[clock seconds] - $started}]] ""]
+      $hold_before $setup_before]]
+  if {$scope eq "touched"} {
+    lappend lines [format "touched ends only (%d): worst hold slack %.1f ps, setup slack %.1f ps;\
+      %d base ends under the margin left as they are" \
+      $touched_count [lindex $touched_before 0] $setup_seen [lindex $before 2]]
+  }
+  lappend lines [format "run time %d s" [expr {[clock seconds] - $started}]] ""
+  write_report $lines
   exit
 }
 
@@ -98,14 +202,6 @@ foreach net [$block getNets] {
 }
 # Every cell of the v1.1 layout is held too, so that the repair can buffer
 # their nets but never resize or move them.
-set start_cells {}
-set handle [open $::env(DLT_START_CELLS) r]
-foreach name [split [read $handle] \n] {
-  if {$name ne ""} {
-    dict set start_cells $name 1
-  }
-}
-close $handle
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     lappend clock_objects $inst
@@ -148,7 +244,7 @@ set pad_cell $::env(HOLD_BUF_CELL)
 set added 0
 set resized 0
 set setup_rounds 0
-if {$corner eq "slow" && ($setup_before < $setup_margin || $drv_before > 0)} {
+if {$corner eq "slow" && ($setup_seen < $setup_margin || $drv_before > 0)} {
   incr setup_rounds
   set under 1
 }
@@ -175,11 +271,19 @@ while {$under > 0 && $rounds < 3} {
   # Repair
   global_route -start_incremental
   if {$setup_rounds > 0 && $rounds == 1} {
+    hide_untouched setup
     repair_design -verbose
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_buffer_removal -skip_remap \
       -skip_gate_cloning -skip_last_gasp -verbose
+    show_untouched setup
+  }
+  if {[env_var_exists_and_non_empty DLT_HOLD_CELLS]} {
+    unset_dont_use [get_lib_cells $::env(DLT_HOLD_CELLS)]
   }
   repair_timing -hold -hold_margin $margin {*}[env_var_or_empty DLT_HOLD_REPAIR_ARGS] -verbose
+  if {[env_var_exists_and_non_empty DLT_HOLD_CELLS]} {
+    set_dont_use [get_lib_cells $::env(DLT_HOLD_CELLS)]
+  }
 
   # Ends that the repair left under the margin get a buffer in front of them.
   # Ports are left out, because clk_cfg is driven by the clock tree and must
@@ -283,6 +387,13 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 
 # Timing after the ECO
+if {$scope eq "touched"} {
+  hide_untouched setup
+  set touched_setup_after [sta::worst_slack -max]
+  show_untouched setup
+  set touched_after [measure]
+  show_untouched hold
+}
 set after [measure]
 lassign $after hold_after setup_after
 
@@ -306,7 +417,16 @@ set lines [list $title \
   [format "%-28s %8.1f %8.1f" "worst setup slack (ps)" $setup_before $setup_after] \
   [format "%-28s %8d %8d" "slew, cap, fanout misses" $drv_before [drv_count]] \
   [format "%-28s %8d %8d" "hold ends under the margin" [lindex $before 2] [lindex $after 2]] \
-  [format "%-28s %8d %8d" "hold ends missed" [lindex $before 3] [lindex $after 3]] \
+  [format "%-28s %8d %8d" "hold ends missed" [lindex $before 3] [lindex $after 3]]]
+if {$scope eq "touched"} {
+  lappend lines \
+    [format "%-28s %8d" "touched ends" $touched_count] \
+    [format "%-28s %8.1f %8.1f" "touched worst hold (ps)" [lindex $touched_before 0] [lindex $touched_after 0]] \
+    [format "%-28s %8.1f %8.1f" "touched worst setup (ps)" $setup_seen $touched_setup_after] \
+    [format "%-28s %8d %8d" "touched under the margin" [lindex $touched_before 2] [lindex $touched_after 2]] \
+    [format "%-28s %8d %8d" "touched missed" [lindex $touched_before 3] [lindex $touched_after 3]]
+}
+lappend lines \
   [format "%-28s %8d" "cells added" $added] \
   [format "%-28s %8d" "pad buffers among them" $padded] \
   [format "%-28s %8d" "cells resized" $resized] \
@@ -314,7 +434,7 @@ set lines [list $title \
   [format "%-28s %8d" "repair rounds" $rounds] \
   [format "%-28s %8d" "nets routed again" [dict size $rerouted]] \
   [format "%-28s %8d" "router violations" $violations] \
-  [format "%-28s %8d" "run time (s)" [expr {[clock seconds] - $started}]]]
+  [format "%-28s %8d" "run time (s)" [expr {[clock seconds] - $started}]]
 foreach end [lrange [hold_ends] 0 19] {
   lappend lines [format "under the margin: %s %.1f ps" \
     [get_full_name [get_property $end endpoint]] [get_property $end slack]]

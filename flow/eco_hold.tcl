@@ -134,7 +134,13 @@ while {$under > 0 && $rounds < 3} {
 
   # Repair
   global_route -start_incremental
+  if {[env_var_exists_and_non_empty DLT_HOLD_CELLS]} {
+    unset_dont_use [get_lib_cells $::env(DLT_HOLD_CELLS)]
+  }
   repair_timing -hold -hold_margin $margin {*}[env_var_or_empty DLT_HOLD_REPAIR_ARGS] -verbose
+  if {[env_var_exists_and_non_empty DLT_HOLD_CELLS]} {
+    set_dont_use [get_lib_cells $::env(DLT_HOLD_CELLS)]
+  }
 
   # Ends that the repair left under the margin get a buffer in front of them.
   # Ports are left out, because clk_cfg is driven by the clock tree and must

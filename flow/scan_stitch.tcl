@@ -141,6 +141,63 @@ proc serpentine {members} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Clock gate units
+# Links between flops of different local gates missed hold by up to 20 ps,
+# because each gate is a sink of its regional tree and its flops come a gate
+# delay later than the gate's neighbours. Where the release asks for it, a
+# chain takes the flops of one local gate in a row: the serpentine runs over
+# the units (a local gate's flops, or a flop on a regional tree alone), and
+# within a unit each flop goes to the nearest one left.
+proc clock_unit {inst} {
+  foreach term [[[$inst findITerm CLK] getNet] getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    set driver [$term getInst]
+    if {[string match ICG* [[$driver getMaster] getName]] && ![string match u_clock_control.* [$driver getName]]} {
+      return [$driver getName]
+    }
+  }
+  return [$inst getName]
+}
+
+proc serpentine_by_unit {members} {
+  set units [dict create]
+  foreach member $members {
+    dict lappend units [clock_unit [lindex $member 0]] $member
+  }
+  set centres {}
+  dict for {unit group} $units {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+    lappend centres [list $unit $x $y]
+  }
+  set order {}
+  set last_x [lindex $members 0 1]
+  set last_y [lindex $members 0 2]
+  foreach unit [serpentine $centres] {
+    set left [dict get $units $unit]
+    while {[llength $left]} {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach member $left {
+        set distance [expr {abs([lindex $member 1] - $last_x) + abs([lindex $member 2] - $last_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $left $best] inst last_x last_y
+      lappend order $inst
+      set left [lreplace $left $best $best]
+    }
+  }
+  return $order
+}
+set order_by_unit [expr {[info exists ::env(DLT_SCAN_ORDER)] && $::env(DLT_SCAN_ORDER) eq "gate"}]
+
 # Regions of equal flop count, rows by y and then columns by x
 set bodies {}
 foreach source {clk_core clk_cmp} {
@@ -166,7 +223,8 @@ foreach source {clk_core clk_cmp} {
     incr next $row_size
     set start 0
     foreach length $row_lengths {
-      lappend bodies [serpentine [lrange $row_members $start [expr {$start + $length - 1}]]]
+      set body [lrange $row_members $start [expr {$start + $length - 1}]]
+      lappend bodies [expr {$order_by_unit ? [serpentine_by_unit $body] : [serpentine $body]}]
       incr start $length
     }
   }

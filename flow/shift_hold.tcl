@@ -13,7 +13,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+if {[env_var_exists_and_non_empty DLT_HOLD_CELLS]} {
+  unset_dont_use [get_lib_cells $::env(DLT_HOLD_CELLS)]
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[env_var_exists_and_non_empty DLT_HOLD_CELLS]} {
+  set_dont_use [get_lib_cells $::env(DLT_HOLD_CELLS)]
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

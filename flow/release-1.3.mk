@@ -1,0 +1,42 @@
+# dlt layout settings of release 1.3, on top of release 1.1's
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Hold cells
+# The hold cells HB1xp67 to HB4xp67 stay barred with the other weak xp
+# cells, and the hold repair steps free them for themselves. At FF the
+# largest gives about 40 ps in the area of a BUFx4, where a BUFx2 gives
+# 15 ps. Freed for every step, they became port buffers.
+export DLT_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
+
+# Placement
+# Timing-driven placement keeps only its second repair pass, at overflow
+# 0.18. Kept from both passes, its design repair left 6,020 buffers, most on
+# paths with setup to spare (run T32). Without either pass the tree came
+# 9 ps later and the latest core register reached 344.6 ps (run T31).
+export GPL_KEEP_OVERFLOW ?= 0.2
+
+# Hold aims
+# Before routing the repair aims a little over the constraints' own
+# uncertainty. The routed repair aims at what keeps sign-off hold at FF at
+# +7 ps, with the difference between the flow's extraction and sign-off's.
+export HOLD_SLACK_MARGIN ?= 4
+export DLT_HOLD_MARGIN ?= 11
+
+# Scan chains
+# A chain takes the flops of one local clock gate in a row.
+export DLT_SCAN_ORDER ?= gate
+
+# Global routing
+# Setup repair alone on the global routes, then power recovery down to a
+# setup slack of 40 ps at SS.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
+export DLT_RECOVER_POWER ?= 100
+export DLT_RECOVER_SETUP_MARGIN ?= 40
+
+# First ECO on this release's layout
+# Its repair mends only the cones that the ECO adds or touches, with the
+# base's own hold aim, and each added flop joins its chain where the chain
+# passes nearest.
+export DLT_ECO_REPAIR_SCOPE ?= touched
+export DLT_ECO_SCAN_NEAREST ?= 1
