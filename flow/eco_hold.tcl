@@ -59,6 +59,14 @@ extract
 unset -nocomplain ::env(DLT_SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc [file join $project constraints $mode.sdc]
+
+# Slews at the fast corner
+# The hold repair may size a buffer down to a hold cell whose slew meets the
+# limit at FF and misses it at SS, as on 42 pins of run T35. Where the
+# release sets DLT_FAST_MAX_SLEW (ps), the fast sessions hold slews to it.
+if {$::env(CORNERS) eq "fast" && [env_var_exists_and_non_empty DLT_FAST_MAX_SLEW]} {
+  set_max_transition $::env(DLT_FAST_MAX_SLEW) [current_design]
+}
 set before [measure]
 lassign $before hold_before setup_before under
 

@@ -23,6 +23,10 @@ export GPL_KEEP_OVERFLOW ?= 0.2
 export HOLD_SLACK_MARGIN ?= 4
 export DLT_HOLD_MARGIN ?= 11
 
+# The hold sessions at FF keep slews under 180 ps, so that cells sized down
+# to hold cells stay under the 320 ps limit at SS.
+export DLT_FAST_MAX_SLEW ?= 180
+
 # Scan chains
 # A chain takes the flops of one local clock gate in a row.
 export DLT_SCAN_ORDER ?= gate

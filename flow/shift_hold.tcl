@@ -13,6 +13,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Slews at the fast corner
+# The hold repair may size a buffer down to a hold cell whose slew meets the
+# limit at FF and misses it at SS, as on 42 pins of run T35. Where the
+# release sets DLT_FAST_MAX_SLEW (ps), the fast sessions hold slews to it.
+if {$::env(CORNERS) eq "fast" && [env_var_exists_and_non_empty DLT_FAST_MAX_SLEW]} {
+  set_max_transition $::env(DLT_FAST_MAX_SLEW) [current_design]
+}
+
 if {[env_var_exists_and_non_empty DLT_HOLD_CELLS]} {
   unset_dont_use [get_lib_cells $::env(DLT_HOLD_CELLS)]
 }
