@@ -1178,6 +1178,51 @@ Flops and the clock tree are LVT. RVT and SLVT are allowed, with SLVT at most
 32% of cells. The port drivers in the limits are RVT cells, so the RVT
 library stays loaded.
 
+Hold repair and buffers in release 1.3
+---------------------------------------
+
+Release 1.3 builds the same RTL, constraints and floorplan as release 1.1
+with the flow settings of ``flow/release-1.3.mk`` on top of
+``flow/config.mk``. Release 1.1 spent 13,715 hold buffers, most of them on
+ends that met hold already, and the new settings take them back where they
+came from (``runs/recovery_diagnosis.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Step
+     - Release 1.1
+     - Release 1.3
+   * - Hold cells
+     - BUFx2 and BUFx4 only, since the bar on the xp cells covers
+       HB1xp67 to HB4xp67
+     - the HB cells are freed for the hold repairs alone (at FF HB4xp67
+       gives about 40 ps in a BUFx4's area)
+   * - Hold aim before routing
+     - 10 ps over the constraints
+     - 4 ps over the constraints
+   * - Repair on the global routes
+     - setup and hold
+     - setup, then power recovery down to 40 ps of setup slack at SS
+   * - Hold aim after routing
+     - 14 ps
+     - 11 ps
+   * - Scan chain order
+     - serpentine by location
+     - serpentine over local clock gates, each gate's flops in a row
+   * - Design repair in timing-driven placement
+     - kept from both passes
+     - kept from the second pass only
+
+The routed aim follows from our own floor of +7.0 ps at FF and the
+difference between the flow's extraction and sign-off's. That difference
+was up to 3.7 ps on the SRAM data pins (run R9), so the aim is
+7.0 + 3.7 = 10.7, rounded to 11 ps. Scan links between flops of two local
+gates cost most of release 1.1's hold buffers, because a local gate is a
+sink of its regional tree and its flops come a gate delay after their
+neighbours. Links inside one gate met hold in every case counted.
+
 Engineering change orders
 =========================
 

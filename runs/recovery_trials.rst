@@ -1,0 +1,182 @@
+Release 1.3 trials: hold and repair buffers cut at their cause (T25 to T38)
+===========================================================================
+
+Release 1.1 routes 80,554 standard cells, 13,715 of them hold buffers, for
+58,177 after synthesis. The diagnosis (``recovery_diagnosis.rst``) found
+most hold buffers on ends that met hold already: scan links between flops
+of different local clock gates, SRAM data pins, DFI input registers, and the
+routed repair's 14 ps aim. These trials took the fixes one run at a time,
+each a full build to GDS of release 1.1's RTL with ``make final RELEASE=1.3``
+in a folder of its own (``T25`` to ``T38``), from a copy of the work tree
+at the time. Each was judged by its clock-tree stage and its final layout.
+
+What each trial changed
+-----------------------
+
+T25 freed the hold cells HB1xp67 to HB4xp67 in the whole flow, on R13's
+placement. The tree stage's hold repair fell from 8,190 to 4,973 cells. T26
+then built its own placement with the same setting and stopped: the port
+buffering took HB1xp67 as the buffer of ``scan_en``, and the scan script
+refused it (FLW-0946). From T27 on, the hold cells are freed only inside the
+hold repairs.
+
+T27 added the lower hold aims on R13's placement: 4 ps over the constraints
+before routing and 11 ps after. The global-route repair, still with the
+bar on the hold cells, then added 1,733 BUFx2 cells, most of them on scan
+links. T28 built without the design repair of timing-driven placement: 1,860
+cells fewer, but setup at SS in the flow fell from 53.3 to 34.4 ps.
+
+T29 ordered each chain by local clock gate. The tree stage's hold cells fell
+from 5,117 to 3,496. In T30 the global routes got no repair at all, and the
+routed repair needed 290 cells where T29's global-route repair had put 1,340
+and its routed repair 99. Setup at SS fell to +15.9 ps in the flow, so T31
+kept setup repair on the global routes and dropped only its hold repair
+(``flow/grt_repair.tcl``). T31 met the counts and the area, but the clock
+tree came later: the latest core register reached 344.6 ps, over our 335 ps
+margin, on a placement without the design repair.
+
+T32 put the placement's design repair back (3,882 hold cells, 11,468.5 um2,
+latest core register 323.6 ps). T34 added power recovery on the global
+routes down to 40 ps of setup slack, which saved 30 um2 and 0.1 mW, since
+the leakage is nearly all in the macros. T35 keeps the placement's second
+repair pass only (``GPL_KEEP_OVERFLOW = 0.2``), which brings the area under
+the goal with the clock tree of T32. T36 tried ICGx1 as the local clock
+gate: the latest core register came to 333.9 ps, 1.1 ps inside our margin,
+and the hold cells rose from 3,889 to 4,293, for 166.91 mW against
+T35's 166.82, so the local gates stay ICGx2.
+
+Sign-off's ``slack`` check passed on T35 with +79.8 ps of setup and +7.8 ps
+of hold at FF, but its ``electrical`` check failed on 42 pins over the
+320 ps slew limit at SS, the worst 483.7 ps. Each was a slew-repair buffer
+in front of an SRAM data pin that the routed hold repair, timing FF alone,
+had sized down to HB1xp67: its slew met the limit at FF and missed it at SS.
+T37 added design repair after the power recovery, which found nothing to
+mend on the global routes. T38 holds slews in the fast hold sessions under
+180 ps (``DLT_FAST_MAX_SLEW``), and no slew-repair buffer became a hold cell
+there (3,929 hold cells, 69,744 cells, 11,378.7 um2). T38's settings are
+those of release 1.3.
+
+Figures
+-------
+
+Cells, hold cells and cell area are counted on the final DEF by the names
+that ``scripts/cell_growth.py`` uses, taps, fillers and macros left out.
+Setup is the flow's own at SS on the routed layout, after the hold repair.
+Clock figures are ``make clock-report`` at SS. Power is sign-off's on the
+workload (``signoff run ... --only power``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold cells (tree / global route / routed)
+     - cells
+     - area (um2)
+     - flow setup SS (ps)
+     - latest core (ps)
+     - power (mW)
+   * - R13 (release 1.1)
+     - 9,007 / 1,752 / 2,956
+     - 80,554
+     - 12,294.8
+     - +87.9
+     - 331.6
+     - 167.51
+   * - T27
+     - 5,117 / 1,733 / 451
+     - 74,239
+     - 11,741.8
+     - +53.3
+     -
+     -
+   * - T28
+     - 5,197 / 1,757 / 454
+     - 72,377
+     - 11,620.8
+     - +34.4
+     -
+     -
+   * - T29
+     - 3,496 / 1,340 / 99
+     - 70,021
+     - 11,494.9
+     - +74.2
+     -
+     -
+   * - T30
+     - 3,496 / 0 / 290
+     - 68,871
+     - 11,381.3
+     - +15.9
+     -
+     -
+   * - T31
+     - 3,496 / 53 / 266
+     - 68,901
+     - 11,398.6
+     - +38.8
+     - 344.6
+     - 167.02
+   * - T32
+     - 3,487 / 58 / 337
+     - 70,728
+     - 11,468.5
+     - +97.1
+     - 323.6
+     -
+   * - T34
+     - 3,487 / 65 / 343
+     - 71,045
+     - 11,438.9
+     - +64.0
+     -
+     - 166.88
+   * - T35
+     - 3,464 / 42 / 383
+     - 69,704
+     - 11,375.3
+     - +71.6
+     - 328.8
+     - 166.82
+   * - T36
+     - 3,754 / 55 / 484
+     - 70,143
+     - 11,378.2
+     - +63.8
+     - 333.9
+     - 166.91
+   * - T38
+     - 3,464 / 42 / 423
+     - 69,744
+     - 11,378.7
+     - +71.6
+     -
+     -
+
+Sign-off's ``slack`` check passed on T30, T34 and T35 (36 of 36 items each).
+
+Power
+-----
+
+The macros draw 149.35 mW of the 167.5, and their Liberty gives every one a
+flat internal power on its clock, so only the standard cells' 18.15 mW can
+move. Three different fixes each took a part: fewer hold cells (T31, 167.02
+mW), power recovery on the global routes (T34, 166.88 mW), and fewer
+placement repair buffers (T35, 166.82 mW). The hold cells now draw 0.2 mW
+against 0.7, but the placement's repair buffers moved their load to
+upsized drivers, and the clock tree (6.1 mW) and the registers (6.4 mW) are
+untouched. The goal of 166.0 mW is 0.8 mW away.
+
+What went wrong or was not checked
+----------------------------------
+
+- Most trial folders were deleted before this record was written, after
+  the disk filled up during a sign-off run and stopped every run then in
+  progress. Their figures above were read before that.
+- The clock report ran on T31, T32, T35 and T36 only, sign-off's ``slack``
+  check on T30, T34 and T35 only, and its ``electrical`` check on T30 (pass)
+  and T35 (fail) only.
+- Earlier macro clocks did not become a trial. The bank macros already
+  arrive later than their 40 ps aim, because their branch is slower than the
+  padding can correct, so a larger aim changes nothing without a faster
+  branch.
