@@ -23,9 +23,11 @@ export GPL_KEEP_OVERFLOW ?= 0.2
 export HOLD_SLACK_MARGIN ?= 4
 export DLT_HOLD_MARGIN ?= 11
 
-# The hold sessions at FF keep slews under 180 ps, so that cells sized down
-# to hold cells stay under the 320 ps limit at SS.
-export DLT_FAST_MAX_SLEW ?= 180
+# The hold sessions at FF keep slews under 140 ps, so that cells sized down
+# to hold cells stay under the 320 ps limit at SS. At 180 ps, two HB1xp67
+# cells reached 373 ps at SS (run R14); at 140 ps none passed the limit on
+# the same routed layout (run T39).
+export DLT_FAST_MAX_SLEW ?= 140
 
 # Scan chains
 # A chain takes the flops of one local clock gate in a row.
