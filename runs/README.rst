@@ -257,3 +257,14 @@ has a short record in this folder.
      - 58,177 / 80,554 (dlt); 59,044 / 81,310 (dlt-eco1)
      - 12,294.8 (dlt); 12,377.2 (dlt-eco1)
      - r13_release_1_2.rst
+   * - T25 to T38
+     - release 1.3 trials on b00e1f2's RTL (work tree of 3b91168 to 544ee87)
+     - each to GDS with ``RELEASE=1.3``; T30, T34, T35 sign-off ``slack`` (pass), T35 ``electrical`` (fail, 42 slews), T31, T34, T35, T36 ``power``
+     - +15.9 (T30) to +97.1 (T32), flow at SS; +79.8 (T35, sign-off)
+     - 0
+     - +7.8 at FF (T35, sign-off)
+     - 0
+     - 0 router
+     - 58,200 / 68,871 (T30) to 74,239 (T27); T38 69,744
+     - 11,375.3 (T35) to 11,741.8 (T27); T38 11,378.7
+     - recovery_trials.rst

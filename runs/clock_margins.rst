@@ -471,3 +471,51 @@ What is still missed or unchecked
   three, four and three levels below its pads on A, B and C. Our scripts fix
   the settings, the roots of two trees and the trims, not the levels.
 - The hold repair adds 2,700 to 2,960 buffers on each layout.
+
+Release 1.3 on layouts B and C
+------------------------------
+
+Release 1.3 keeps the clock tree script of release 1.1 and changes the
+placement's repair, the scan order and the hold repair
+(``recovery_trials.rst``). Layouts B and C were built from commit 7be28bc
+with ``RELEASE=1.3`` and ``PLACE_DENSITY=0.62`` or ``0.58``, 3 and 4
+threads, and ``make clock-report`` ran on each. Release 1.1's figures are
+those of T20 (b00e1f2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - gates against plan (ps)
+     - latest core (ps)
+     - latest cmp / cfg (ps)
+     - core skew (ps)
+   * - B, release 1.1 (T20)
+     - -8.5 to -5.5
+     - 326.9 (banks)
+     - 315.6 / 283.9
+     - 42.9
+   * - B, release 1.3
+     - -7.3 to -4.9
+     - 338.1 (ingress), banks 336.5
+     - 323.0 / 293.4
+     - 47.3
+   * - C, release 1.1 (T20)
+     - -8.7 to -5.9
+     - 340.7 (banks)
+     - 314.1 / 296.8
+     - 59.2
+   * - C, release 1.3
+     - -7.5 to -3.6
+     - 334.8 (read)
+     - 318.1 / 301.0
+     - 45.6
+
+The specification's 350, 420 and 25 ps hold on both layouts, and on C the
+latest core register and the core skew are better than release 1.1's. On
+B every register figure is later than release 1.1's, and the latest core
+register misses our 335 ps by 3.1 ps. On C the latest cmp and cfg
+registers come 4.0 and 4.2 ps later. The gates route 3 to 4 ps later
+against their aims than with release 1.1's placements, and the ingress and
+banks trees of B are about 7 ps deeper. Both stay open in
+``signoff/pending``.
