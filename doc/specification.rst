@@ -1404,3 +1404,10 @@ upper figures.
      - every v1.1 cell is locked during legalization
      - 0
      - 0
+
+On release 1.3's layout the same ECO finds about as many fillers (119,664
+with a mean of 11.7 sites, run T35), and its repair touches only the cones
+that it adds or changes, with the base's own hold aim of 11 ps, so the same
+estimates and goals hold there (``signoff/goals/dlt-eco1-1.3.toml``). On
+trial T34's base that ECO added 577 cells, 182 repair cells before routing
+and 7 hold cells, and routed 1,162 nets again.

@@ -82,9 +82,21 @@ Open or not run:
   and the interface specification, not the layout, and have not had a whole
   sign-off.
 
-An area and power recovery for a release 1.3 is in progress. It cuts hold
-buffers and repair buffers at their cause with the RTL frozen, and nothing of
-it is released yet.
+Release 1.3, an area and power recovery on the frozen RTL, is built with
+`RELEASE=1.3` and not released. Its first whole run, R14 on commit a8cd307
+([record](runs/r14_release_1_3.rst), [trials](runs/recovery_trials.rst)),
+took the block from 13,715 to 3,929 hold buffers, from 80,554 to 69,744
+routed cells and from 12,294.8 to 11,378.7 um2, with setup +79.8 ps at SS,
+hold +7.8 ps at FF and the latest core register at 328.8 ps. It gave
+SIGNOFF FAIL for `dlt` on four slews over the limit at SS, which commit
+188fb90 mends (sign-off's electrical and slack checks pass on R14's layout
+with the repair rerun, trial T39, but no whole run has taken that commit).
+Three items stay open in `signoff/pending`: power on the workload is
+166.8 mW against the goal of 166.0 after three fixes, and on the placements
+at density 0.62 and 0.58 some clock figures are later than release 1.1's
+there (latest core register 338.1 ps against 326.9 at 0.62). Release 1.2
+stays the default build, and it rebuilt to the same DEFs as R13 after these
+commits.
 
 ## Releases
 
