@@ -268,3 +268,14 @@ has a short record in this folder.
      - 58,200 / 68,871 (T30) to 74,239 (T27); T38 69,744
      - 11,375.3 (T35) to 11,741.8 (T27); T38 11,378.7
      - recovery_trials.rst
+   * - R14
+     - a8cd307 (clean checkout), release 1.3
+     - dlt and its ECO to GDS; whole sign-off of both with --record: dlt SIGNOFF FAIL (4 slews at SS, power goal open), dlt-eco1 SIGNOFF PASS; own checks
+     - +79.8 (dlt), +52.1 (dlt-eco1)
+     - 0
+     - dlt +27.2 / +7.8; dlt-eco1 FF +4.4
+     - 0
+     - 0 router; 0 in the deck
+     - 58,177 / 69,744 (dlt); 59,044 / 70,568 (dlt-eco1)
+     - 11,378.7 (dlt); 11,468.8 (dlt-eco1)
+     - r14_release_1_3.rst

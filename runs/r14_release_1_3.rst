@@ -13,6 +13,9 @@ The layout is the one of trial T35, to the cell: the flow gives the same
 layout at 6 and 8 threads, and the settings added after T35 changed
 nothing before the routed hold repair.
 
+The routed layout, drawn by ``scripts/layout_picture.py`` from R14's final
+DEF, is ``r14_layout_routed.png``.
+
 ``dlt``
 -------
 
@@ -128,7 +131,56 @@ Largest causes and what each fix took back
   routed cells from 71,045 to 69,704 and the area from 11,438.9 to
   11,375.3 um2 (T34, T35).
 
+Release 1.2 after these commits
+-------------------------------
+
+Release 1.2 is still the default build. ``make final eco1`` on an export of
+commit 7be28bc (3 threads, started 17:52), whose flow files equal those of
+a8cd307, gave DEFs equal to R13's at every stage (floorplan, placement,
+tree, global route, route, final), the same final netlist, and an ECO
+final DEF equal to R13's. Only the DEF header lines were left out of the
+comparison. The sign-off command did not run on that build.
+
+CI
+--
+
+``make ci THREADS=3`` on a clean clone of a8cd307, with an empty home,
+ended with exit 0 at 18:46 (lock, design, bench, mutants and coverage of
+``dlt``, the ECO configuration's lock, design and bench, 156 script tests,
+the flow to placement with equivalence, the floorplan check and the early
+sign-off run).
+
 ECO on the new base
 -------------------
 
-(Filled in when the run ends.)
+The first ECO (LOST_LINE) was applied to R14's routed ``dlt`` with the
+repair limited to the cones that it adds or touches and each added flop
+matched to the chain slot nearest it:
+
+.. code-block:: text
+
+   cells added (logic and flops)           577
+   repair cells before routing             229
+   setup after its repair (ps)            28.1
+   nets routed again or new               1178
+   func mode, fast corner: touched ends 8118, cells added 6, nets routed again 16;
+     9 base ends under the margin left as they are
+   scan insertion, least cost matching: longest link 116.8 um, total 2590.7 um
+
+   figures: synth_cells=59044 ... cell_area_um2=11469 ... power_mw=166.76 period_ns=0.938 setup_slack_ns=0.052102 hold_slack_ns=0.004373 ...
+   SIGNOFF PASS dlt-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen table passed with no change in ports, pins, pin order, outline
+or placement, and its goals with 0 cells moved, 824 added, 0 removed and
+1,595 nets routed again (goals 0, 6,800, 1,900 and 3,000). Mutants caught
+28 of 30 and 19 of 20, and coverage reached 99.0% of lines and 98.8% of
+branches.
+
+Sign-off's worst hold at FF is +4.4 ps, on the scan link from
+``u_crossbar.lane[0][109]`` into the added flop
+``u_lost_line.count[9]``, under our own floor of +7.0 ps. The flow's repair
+read that end at +11.9 ps, so the gap between the two timers is 7.5 ps on
+this link, twice what the aim allows. The ECO's links also run up to
+116.8 um on this base (26 over 45 um): the matching keeps every core chain
+within one flop of the others, and the chains far from the added logic
+must take their share. Both stay open in ``signoff/pending``.

@@ -91,7 +91,9 @@ hold +7.8 ps at FF and the latest core register at 328.8 ps. It gave
 SIGNOFF FAIL for `dlt` on four slews over the limit at SS, which commit
 188fb90 mends (sign-off's electrical and slack checks pass on R14's layout
 with the repair rerun, trial T39, but no whole run has taken that commit).
-Three items stay open in `signoff/pending`: power on the workload is
+Its ECO configuration `dlt-eco1` on the new base gave SIGNOFF PASS (29
+passed), with hold +4.4 ps at FF, under our own +7.0 ps. Five items stay
+open in `signoff/pending`, among them: power on the workload is
 166.8 mW against the goal of 166.0 after three fixes, and on the placements
 at density 0.62 and 0.58 some clock figures are later than release 1.1's
 there (latest core register 338.1 ps against 326.9 at 0.62). Release 1.2
