@@ -233,9 +233,19 @@ def format_call(command, words, references):
 
 # Port settings of the sign-off limits
 
-def port_entries(config_path, mode):
+def expand(text, variables, path):
+    def value(match):
+        name = match.group(1)
+        if name not in variables:
+            raise SdcError("%s: include names $%s, which [vars] does not give" % (path, name))
+        return variables[name]
+    return re.sub(r"\$([A-Za-z_][A-Za-z0-9_]*)", value, text)
+
+
+def port_entries(config_path, mode, defines=None):
     entries = []
     seen = set()
+    variables = {}
 
     def load(path):
         real = os.path.realpath(path)
@@ -249,9 +259,12 @@ def port_entries(config_path, mode):
             raise SdcError("cannot read %s: %s" % (path, error.strerror))
         except tomllib.TOMLDecodeError as error:
             raise SdcError("%s: %s" % (path, error))
+        if not variables:
+            variables.update({key: str(value) for key, value in data.get("vars", {}).items()})
+            variables.update(defines or {})
         include = data.get("include")
         for name in [include] if isinstance(include, str) else include or []:
-            load(os.path.join(ROOT, name))
+            load(os.path.join(ROOT, expand(name, variables, path)))
         for entry in data.get("timing", {}).get("port", []):
             if "name" not in entry:
                 raise SdcError("%s: a [[timing.port]] entry has no name" % path)
