@@ -40,11 +40,16 @@ commit 188fb90 yet.
 The power goal stays open in ``signoff/pending`` with its three attempts
 (``recovery_trials.rst``).
 
-Our own checks on ``dlt`` all passed: the clock report, the ``scan_en``
+Our own checks on ``dlt`` passed: the clock report, the ``scan_en``
 settling (scan flops 1,271.6 ps, clock gates 1,271.1 ps at SS), the
 floorplan check on the placed and the routed DEF, the four-state reset
-check, scan shift through all 16 chains (16,867 bits), and the hand-off
-views with the delivered SDC.
+check and scan shift through all 16 chains (16,867 bits). The hand-off
+views failed in both configurations: ``scripts/delivered_sdc.py`` read the
+sign-off configuration's include ``signoff/goals/dlt-$release.toml``
+literally and stopped (``cannot read ... No such file or directory``), so
+no delivered SDC and no cross-check with sign-off exist for R14. Commit
+079f41a mends the script; its whole views step has not run on a release
+1.3 layout in this record.
 
 Release 1.1 against release 1.3
 -------------------------------
@@ -184,3 +189,11 @@ this link, twice what the aim allows. The ECO's links also run up to
 116.8 um on this base (26 over 45 um): the matching keeps every core chain
 within one flop of the others, and the chains far from the added logic
 must take their share. Both stay open in ``signoff/pending``.
+
+Our own checks on the ECO layout passed: the clock report (latest core
+register 330.9 ps, gates 4.4 to 6.7 ps early), the ``scan_en`` settling
+(1,274.7 ps at SS), the floorplan check on the routed DEF (chains of 1,025
+to 1,026 flops), the four-state reset check and scan shift (16 chains,
+16,921 bits). Its views failed as those of ``dlt`` did.
+
+``make signoff`` ended at 20:49 with exit 2, after 2 hours 40 minutes.

@@ -92,7 +92,9 @@ SIGNOFF FAIL for `dlt` on four slews over the limit at SS, which commit
 188fb90 mends (sign-off's electrical and slack checks pass on R14's layout
 with the repair rerun, trial T39, but no whole run has taken that commit).
 Its ECO configuration `dlt-eco1` on the new base gave SIGNOFF PASS (29
-passed), with hold +4.4 ps at FF, under our own +7.0 ps. Five items stay
+passed), with hold +4.4 ps at FF, under our own +7.0 ps. The hand-off views
+stopped in both, on a fault of our delivered-SDC script that commit 079f41a
+mends. Five items stay
 open in `signoff/pending`, among them: power on the workload is
 166.8 mW against the goal of 166.0 after three fixes, and on the placements
 at density 0.62 and 0.58 some clock figures are later than release 1.1's
