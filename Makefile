@@ -352,14 +352,20 @@ eco1-patch: final eco1-delta
 
 # Design rules and setup, then hold, one mode and corner a session, with every
 # v1.1 cell held
+# The repair's sessions, one mode and corner each, in order. A release's
+# settings may name others (DLT_ECO_REPAIR_STEPS); release 1.2 keeps these.
+ECO1_REPAIR_STEPS := $(or $(shell sed -n 's/^export DLT_ECO_REPAIR_STEPS ?= *//p' $(PROJECT_DIR)/$(FLOW_CONFIG)),\
+  func/fast shift/fast func/slow shift/slow)
+
 eco1-repair: eco1-patch
 	$(call stage,eco1-repair,$(ECO1)/patch/dlt.odb $(ECO1)/patch/start_cells.txt flow/eco1_repair.tcl \
 	  flow/route_layers.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_INPUTS) tools/tools.mk,\
 	  $(ECO1)/eco/dlt.odb $(ECO1)/eco/eco1_repair.rpt,\
 	  rm -rf $(ECO1)/eco && mkdir -p $(ECO1)/eco && \
 	  layout=$(ECO1)/patch/dlt.odb && \
-	  for step in func/fast shift/fast func/slow shift/slow; do \
-	    mode=$${step%/*} && corner=$${step#*/} && log=$(ECO1)/eco/$${mode}_$$corner.log && \
+	  session=0 && for step in $(ECO1_REPAIR_STEPS); do \
+	    mode=$${step%/*} && corner=$${step#*/} && session=$$((session + 1)) && \
+	    log=$(ECO1)/eco/$${mode}_$$corner.log && { [ $$session -le 4 ] || log=$(ECO1)/eco/$${mode}_$${corner}_$$session.log; } && \
 	    { $(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco1_repair.tcl RUN_LOG_NAME_STEM=5_4_eco1_$${mode}_$$corner \
 	        CORNERS=$$corner DLT_MODE=$$mode DLT_LAYOUT=$$layout DLT_START_CELLS=$(ECO1)/patch/start_cells.txt \
 	        DLT_HOLD_REPAIR_ARGS='$(PNR_HOLD_REPAIR_ARGS)' > $$log 2>&1 || { tail -20 $$log; exit 1; }; } && \

@@ -46,3 +46,10 @@ export DLT_RECOVER_SETUP_MARGIN ?= 40
 # passes nearest.
 export DLT_ECO_REPAIR_SCOPE ?= touched
 export DLT_ECO_SCAN_NEAREST ?= 1
+
+# The ECO's repair sessions: hold at the fast corner, design rules and setup
+# at the slow one, then hold again. In run R14 the slow session put a slew
+# buffer on a 100 um scan link into an added flop after the last hold
+# session, and sign-off read hold +4.4 ps at FF there, where the flow had
+# read +11.9 ps before the buffer.
+export DLT_ECO_REPAIR_STEPS ?= func/fast shift/fast func/slow shift/slow func/fast shift/fast
