@@ -1268,7 +1268,10 @@ and filled database:
 Then ``flow/eco1_repair.tcl`` repairs hold in each mode at the fast corner
 and setup to a 30 ps margin at the slow one, on extracted wires, one mode and
 corner a session, again with every v1.1 cell held. Each step stops with an
-error if a v1.1 cell has changed master, place or orientation.
+error if a v1.1 cell has changed master, place or orientation. Release 1.3
+runs the two fast sessions again after the slow ones, since a slew buffer
+that the slow session puts on a long link makes that link faster at FF
+(run R14: hold +4.4 ps at FF on a scan link into an added flop).
 
 Patch points
 ------------
