@@ -167,6 +167,71 @@ against 0.7, but the placement's repair buffers moved their load to
 upsized drivers, and the clock tree (6.1 mW) and the registers (6.4 mW) are
 untouched. The goal of 166.0 mW is 0.8 mW away.
 
+After run R14: the ECO's last sessions and a what-if on threshold voltage
+--------------------------------------------------------------------------
+
+Trial T40 built ``make eco1 RELEASE=1.3`` from a clean clone of commit
+0cc021c (the ECO's repair ends with its two fast sessions again, on top of
+188fb90's 140 ps slew limit). The ECO's slow session mended 48.6 ps of
+setup at SS, and the closing fast sessions found every touched end at or
+over the 11 ps aim (+11.3 ps in the flow's timer), so they changed nothing.
+Sign-off's ``slack`` check on the ECO layout (``signoff run
+signoff/dlt-eco1.toml -D release=1.3 -D base=build/1.3 --only slack``)
+passed with setup +47.4 ps and hold +7.1 ps at FF, in shift mode on a base
+end (the scan input of ``u_queue.port_enable`` in queue pair 2); the
+flow's timer read it at +7.5 ps, and the ECO leaves base ends as they are.
+No path into the lost-line flops is among the five paths of sign-off's
+hold report in shift mode at FF, so T40 does not show that the closing
+sessions mend R14's +4.4 ps link into ``COUNT[9]``; they are there so that a slow session's buffer on a touched end is
+timed at FF before the layout is filled.
+
+Power what-if V1 read R14's signed-off layout (sign-off's database, TT
+parasitics and activity of the workload) with
+``scripts/vt_power_whatif.tcl`` and moved LVT cells to their RVT masters of
+the same size, class by class, with the standard-cell power after each
+class. Timing was not looked at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells moved to RVT (running total)
+     - cells
+     - standard cells (mW)
+     - block (mW)
+   * - none (R14)
+     - 0
+     - 17.489
+     - 166.83
+   * - flops
+     - 15,885
+     - 17.082
+     - 166.42
+   * - local clock gates
+     - 2,094
+     - 16.866
+     - 166.21
+   * - clock buffers
+     - 449
+     - 16.683
+     - 166.02
+   * - all other cells
+     - 74,652
+     - 16.663
+     - 166.00
+
+Even with every standard cell at RVT, which would slow the clock trees by
+several ps a level and every register's clock-to-output, the block draws
+166.00 mW, with no margin to the goal. Nearly all of the standard cells'
+power is the registers' clock pins (6.4 mW), the trees above the local
+gates (5.0 mW, 326 leaf buffers of BUFx12f and BUFx12 drawing 3.7 mW) and
+the gates (1.1 mW), by sign-off's instance table of R14. A count from R14's
+final DEF and TT parasitics, made by hand with no script kept, put the
+clock nets' wire at 0.127 fF/um on the 62 root nets that carry the tree's
+double-spacing rule and 0.134 fF/um on the others, so wider spacing does
+not pay either. The goal needs fewer clocked pins or fewer, smaller leaf buffers,
+that is a change to synthesis's clock gating or to the tree's leaf level;
+neither was tried.
+
 What went wrong or was not checked
 ----------------------------------
 
