@@ -1,0 +1,136 @@
+Second whole run of release 1.3 (R15)
+=====================================
+
+Run R15 is the second whole sign-off of release 1.3. A clean clone of
+commit 634af09, with an empty ``build/`` linked to a folder outside the
+clone, ran ``make signoff RELEASE=1.3 SIGNOFF_FLAGS=--record THREADS=8``
+from 23:15. Against R14 (a8cd307) it takes 188fb90 (fast hold sessions keep
+slews under 140 ps, at the tree stage too), 079f41a (the delivered SDC reads
+the sign-off configuration's include paths with its variables) and 0cc021c
+(the ECO's repair ends with its two fast sessions again). The placement is
+R14's to the byte; the tree stage's hold repair differs from there on.
+
+The routed layout, drawn by ``scripts/layout_picture.py`` from R15's final
+DEF, is ``r15_layout_routed.png``.
+
+``dlt``
+-------
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+           slew/func/SS: 0 pins over; worst hold14013/Y 0.2411 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   OPEN  goals        3 of 4 items passed
+           fail power_mw: 166.83 (at most 166) [open: ...]
+   figures: ... placed_cells=69804 cell_area_um2=11376 wire_length_um=7.2482e+05 power_mw=166.83 period_ns=0.938 setup_slack_ns=0.074387 hold_slack_ns=0.008669 ...
+   SIGNOFF OPEN dlt (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check passed but the power goal, which is open in ``signoff/pending``
+(166.83 mW against 166.0). The slews that failed R14 are gone: the worst at
+SS is 241.1 ps against 320.
+
+Our own checks on ``dlt`` all ran and passed: the clock report (27 items),
+the ``scan_en`` settling (clock gates 1,240.1 ps, scan flops 1,231.0 ps at
+SS), the floorplan check on the placed DEF and on the routed DEF (keep-out
+and layers), the four-state reset check (XCHECK PASS), scan shift through
+all 16 chains (16,867 bits), and the hand-off views (``views: pass``) with
+the delivered SDC's cross-check against sign-off:
+
+.. code-block:: text
+
+   mode   corner  worst slack   delivered ps  sign-off ps  difference
+   func   SS      setup               74.387       74.387      +0.000
+   func   FF      hold                 9.244        9.245      -0.001
+   shift  FF      hold                 8.669        8.669      +0.000
+   shift  FF      output setup      6211.171     6211.200      -0.029
+   (16 rows in all, every difference within 0.03 ps)
+
+One of our own margins is missed, though the clock report passes it against
+the specification's 25 ps: the banks gate routes 10.5 ps early of its plan
+at SS, against our 10 ps. In R14 it was 7.0 ps early. Every gate comes 2 to
+4 ps earlier than in R14 (cmd, ingress and xbar 6.6 to 6.7, read 9.1, cfg
+8.1 ps early). The tree stage's database differs from R14's from its hold
+repair on, where 188fb90's slew limit applies; where in the trunk the 2 to
+4 ps come from was not traced. The banks gate had the least room before
+(9.3 ps early in release 1.1). It is open in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.1 (R13)
+     - release 1.3 (R14)
+     - release 1.3 (R15)
+   * - hold buffers (``scripts/cell_growth.py``)
+     - at most 5,000
+     - 13,715
+     - 3,929
+     - 3,961
+   * - routed standard cells
+     - at most 72,000
+     - 80,554
+     - 69,744
+     - 69,804
+   * - cell area
+     - at most 11,400 um2
+     - 12,294.8 um2
+     - 11,378.7 um2
+     - 11,376.3 um2
+   * - power on the workload, TT
+     - at most 166.0 mW
+     - 167.5 mW
+     - 166.8 mW, missed
+     - 166.8 mW, missed
+   * - worst setup, SS
+     - met
+     - +95.7 ps
+     - +79.8 ps
+     - +74.4 ps
+   * - worst hold, FF, func / shift
+     - our +7.0 ps
+     - +11.1 / +11.1 ps
+     - +7.8 ps
+     - +9.2 / +8.7 ps
+   * - slews at SS
+     - 320 ps
+     - met
+     - 4 pins over
+     - met, worst 241.1 ps
+   * - latest core / cmp / cfg register, SS
+     - our 335 / 335 / 405 ps
+     - 331.6 / 315.9 / 307.5 ps
+     - 328.8 / 306.9 / 287.4 ps
+     - 325.6 / 305.6 / 286.7 ps
+   * - regional gates against plan
+     - our 10 ps
+     - 7.3 to 9.3 ps early
+     - 4.6 to 7.7 ps early
+     - 6.6 to 10.5 ps early, missed
+   * - core skew
+     - 80 ps
+     - 48.1 ps
+     - 48.1 ps
+     - 48.5 ps
+   * - static IR drop, VDD / VSS
+     - 2%
+     - 1.12% / 0.92%
+     - 1.01%
+     - 1.03% / 0.91%
+   * - wire length
+     -
+     - 769,404 um
+     - 727,118 um
+     - 724,823 um
+
+Cells by stage in R15, as ``scripts/cell_growth.py`` counts them:
+
+.. code-block:: text
+
+   stage        cells   added  removed  added by kind
+   floorplan    58350
+   place        63963    5734      121  timing repair buffer 3057, scan chain and scan_en buffer 1284, ...
+   cts          69348    6445     1060  hold buffer 3485, timing repair buffer 1958, clock tree buffer 391, ...
+   grt          69395     839      792  timing repair buffer 614, logic rebuilt by timing repair 158, hold buffer 67, ...
+   final        69804     409        0  hold buffer 409
