@@ -279,3 +279,25 @@ has a short record in this folder.
      - 58,177 / 69,744 (dlt); 59,044 / 70,568 (dlt-eco1)
      - 11,378.7 (dlt); 11,468.8 (dlt-eco1)
      - r14_release_1_3.rst
+   * - T39, T40, V1
+     - release 1.3 after R14: T39 the routed hold repair at 140 ps on R14's layout (work tree of 188fb90), T40 a clean clone of 0cc021c, V1 a what-if on R14's layout
+     - T39 sign-off ``electrical`` and ``slack`` (pass); T40 to the ECO's GDS, sign-off ``slack`` of ``dlt-eco1`` (pass); V1 power only
+     - +79.8 (T39); +47.4 (T40, dlt-eco1)
+     - 0
+     - +7.8 at FF (T39); +7.1 at FF (T40, dlt-eco1)
+     - 0
+     - 0 router
+     - V1: all standard cells at RVT would give 166.00 mW
+     - 
+     - recovery_trials.rst, r14_release_1_3.rst
+   * - R15
+     - 634af09 (clean checkout), release 1.3
+     - dlt and its ECO to GDS; whole sign-off of both with --record: dlt SIGNOFF OPEN (power goal), dlt-eco1 SIGNOFF PASS; own checks and views
+     - +74.4 (dlt), +47.4 (dlt-eco1)
+     - 0
+     - dlt +26.8 / +8.7; dlt-eco1 FF +7.1
+     - 0
+     - 0 router; sign-off drc pass in both
+     - 58,177 / 69,804 (dlt); 59,044 / 70,544 (dlt-eco1)
+     - 11,376.3 (dlt); 11,457.9 (dlt-eco1)
+     - r15_release_1_3.rst

@@ -134,3 +134,48 @@ Cells by stage in R15, as ``scripts/cell_growth.py`` counts them:
    cts          69348    6445     1060  hold buffer 3485, timing repair buffer 1958, clock tree buffer 391, ...
    grt          69395     839      792  timing repair buffer 614, logic rebuilt by timing repair 158, hold buffer 67, ...
    final        69804     409        0  hold buffer 409
+
+``dlt-eco1``
+------------
+
+The first ECO (LOST_LINE) on R15's routed ``dlt``, with the repair limited
+to the cones that it adds or touches, each added flop at its chain's
+nearest slot, and the repair's two fast sessions run again after the slow
+ones (0cc021c). Its layout is trial T40's to the figure.
+
+.. code-block:: text
+
+   cells added (logic and flops)           577
+   repair cells before routing             157
+   setup after its repair (ps)           -37.6
+   nets routed again or new               1106
+   scan insertion, least cost matching: longest link 116.4 um, total 2553.9 um
+   func/fast   touched worst hold -18.2 -> 11.3 ps, cells added 6
+   func/slow   touched worst setup -48.6 -> 30.9 ps
+   func/fast, shift/fast again: nothing under the 11 ps aim, layout unchanged
+
+   PASS  goals        6 of 6 items passed
+           cells_moved 0 (at most 0), cells_added 740 (at most 6800),
+           cells_removed 0 (at most 1900), nets_rerouted 1509 (at most 3000)
+   figures: synth_cells=59044 ... cell_area_um2=11458 wire_length_um=7.4672e+05 power_mw=166.76 period_ns=0.938 setup_slack_ns=0.047363 hold_slack_ns=0.007134 ...
+   SIGNOFF PASS dlt-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off's worst hold at FF is +7.1 ps, in shift mode on a base end (the
+scan input of ``u_queue.port_enable`` in queue pair 2), which the flow's
+timer read at +7.5 ps and the ECO leaves as it is; in func mode it is
++10.9 ps. That meets our own floor of +7.0 ps, which R14's ECO missed
+(+4.4 ps), so that item is closed. The closing fast sessions found nothing
+to repair here, so this run does not show them mending a link like R14's;
+R14's +4.4 ps link is not among sign-off's five worst paths on this base,
+which differs from R14's from the tree stage on. The
+frozen table passed with no change in ports, pins, pin order, outline or
+placement. Mutants caught 28 of 30 and 19 of 20, and coverage reached
+99.0% of lines and 98.8% of branches.
+
+The ECO's scan links still run up to 116.4 um, which stays open in
+``signoff/pending``.
+
+Sign-off's ``--record`` wrote its figures of both configurations to
+``runs/signoff.csv`` in the clone. That file on main stays release 1.2's,
+the default release's record; R15's copy is ``r15_signoff.csv``, copied
+unchanged from the clone.

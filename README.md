@@ -79,28 +79,36 @@ Open or not run:
 - Every timing, power and IR figure that involves the SRAM and register-file
   macros rests on their typical-only models and is an estimate.
 - The commits after dc73d22 change our floorplan check, the lost-line test
-  and the interface specification, not the layout, and have not had a whole
-  sign-off.
+  and the interface specification, not release 1.2's layout. They have had
+  a whole sign-off only in release 1.3's builds (run R15).
 
 Release 1.3, an area and power recovery on the frozen RTL, is built with
-`RELEASE=1.3` and not released. Its first whole run, R14 on commit a8cd307
-([record](runs/r14_release_1_3.rst), [trials](runs/recovery_trials.rst)),
-took the block from 13,715 to 3,929 hold buffers, from 80,554 to 69,744
-routed cells and from 12,294.8 to 11,378.7 um2, with setup +79.8 ps at SS,
-hold +7.8 ps at FF and the latest core register at 328.8 ps. It gave
-SIGNOFF FAIL for `dlt` on four slews over the limit at SS, which commit
-188fb90 mends (sign-off's electrical and slack checks pass on R14's layout
-with the repair rerun, trial T39, but no whole run has taken that commit).
-Its ECO configuration `dlt-eco1` on the new base gave SIGNOFF PASS (29
-passed), with hold +4.4 ps at FF, under our own +7.0 ps. The hand-off views
-stopped in both, on a fault of our delivered-SDC script that commit 079f41a
-mends. Five items stay
-open in `signoff/pending`, among them: power on the workload is
-166.8 mW against the goal of 166.0 after three fixes, and on the placements
-at density 0.62 and 0.58 some clock figures are later than release 1.1's
-there (latest core register 338.1 ps against 326.9 at 0.62). Release 1.2
-stays the default build, and it rebuilt to the same DEFs as R13 after these
-commits.
+`RELEASE=1.3` and not released. Its second whole run, R15 on a clean
+checkout of commit 634af09 ([record](runs/r15_release_1_3.rst),
+[picture](runs/r15_layout_routed.png), [trials](runs/recovery_trials.rst)),
+took the block from release 1.1's 13,715 to 3,961 hold buffers, from 80,554
+to 69,804 routed cells and from 12,294.8 to 11,376.3 um2, with setup
++74.4 ps at SS, hold +8.7 ps at FF and the latest core register at
+325.6 ps. `dlt` gave SIGNOFF OPEN: 27 checks passed, and the power goal is
+open at 166.83 mW against 166.0. Its ECO configuration `dlt-eco1` gave
+SIGNOFF PASS (29 passed, hold +7.1 ps at FF, 740 cells added, 1,509 nets
+routed again). Our own checks and the hand-off views with the delivered
+SDC's cross-check passed on both layouts. Four items stay open in
+`signoff/pending`:
+
+- Power on the workload: 166.8 mW against the goal of 166.0 after three
+  fixes. With every standard cell moved to RVT the block would still draw
+  166.00 mW (what-if V1), so the goal needs fewer clocked pins or a lighter
+  leaf level of the clock trees.
+- The banks gate routes 10.5 ps early of its plan in R15, past our own
+  10 ps (the specification's 25 ps is met).
+- On the placements at density 0.62 and 0.58 some clock figures are later
+  than release 1.1's there (latest core register 338.1 ps against 326.9 at
+  0.62).
+- The ECO's scan links run up to 116.4 um.
+
+Release 1.2 stays the default build, and it rebuilt to the same DEFs as
+R13 after the first recovery commits.
 
 ## Releases
 
