@@ -160,10 +160,10 @@ ones (0cc021c). Its layout is trial T40's to the figure.
    figures: synth_cells=59044 ... cell_area_um2=11458 wire_length_um=7.4672e+05 power_mw=166.76 period_ns=0.938 setup_slack_ns=0.047363 hold_slack_ns=0.007134 ...
    SIGNOFF PASS dlt-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Sign-off's worst hold at FF is +7.1 ps, in shift mode on a base end (the
-scan input of ``u_queue.port_enable`` in queue pair 2), which the flow's
-timer read at +7.5 ps and the ECO leaves as it is; in func mode it is
-+10.9 ps. That meets our own floor of +7.0 ps, which R14's ECO missed
+Sign-off's worst hold at FF is +7.1 ps in both modes; in shift mode it
+lies on a base end (the scan input of ``u_queue.port_enable`` in queue
+pair 2), which the flow's timer read at +7.5 ps and the ECO leaves as it
+is. That meets our own floor of +7.0 ps, which R14's ECO missed
 (+4.4 ps), so that item is closed. The closing fast sessions found nothing
 to repair here, so this run does not show them mending a link like R14's;
 R14's +4.4 ps link is not among sign-off's five worst paths on this base,
@@ -174,6 +174,19 @@ placement. Mutants caught 28 of 30 and 19 of 20, and coverage reached
 
 The ECO's scan links still run up to 116.4 um, which stays open in
 ``signoff/pending``.
+
+Our own checks on the ECO layout all ran and passed: the clock report
+(latest core / cmp / cfg register 329.4 / 305.9 / 288.5 ps, core skew
+51.7 ps, gates 6.0 to 9.8 ps early of plan), the ``scan_en`` settling
+(clock gates 1,245.1 ps, scan flops 1,236.0 ps at SS), the floorplan check
+on the routed DEF (15 core chains of 1,025 to 1,026 flops), the four-state
+reset check, scan shift through 16 chains (16,921 bits), and the hand-off
+views with the delivered SDC's cross-check (every slack within 0.03 ps of
+sign-off's; hold at FF 7.134 ps delivered and signed off in both modes).
+
+``make signoff`` ended with exit 0 after 3 hours 27 minutes (206.5 minutes
+of wall time, 8 threads), with the views and our own checks of both
+configurations included.
 
 Sign-off's ``--record`` wrote its figures of both configurations to
 ``runs/signoff.csv`` in the clone. That file on main stays release 1.2's,
