@@ -67,7 +67,13 @@ set_design_rules -same_polarity
 
 # Clock gating
 # Inferred gates tie their test pin low. The scan swap connects them to scan_en.
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# DLT_GATE_MAX_BITS, where a release's settings give it, is the most register
+# bits behind one gate; without it gatesyn sizes the sets by cost and drive.
+if {[info exists ::env(DLT_GATE_MAX_BITS)] && $::env(DLT_GATE_MAX_BITS) ne ""} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits $::env(DLT_GATE_MAX_BITS)
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R
+}
 
 read_rtl -top $top {*}$includes {*}$sources
 
