@@ -48,6 +48,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["inc"]))' $(DESIGN_JSON))
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+# The most register bits behind one clock gate, where a release's settings
+# give it (DLT_GATE_MAX_BITS); synthesis then also reruns when they change.
+GATE_MAX_BITS := $(shell sed -n 's/^export DLT_GATE_MAX_BITS ?= *//p' $(PROJECT_DIR)/$(FLOW_CONFIG))
+ifneq ($(GATE_MAX_BITS),)
+SYNTH_INPUTS += $(FLOW_CONFIG)
+endif
 FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc $(FLOW_INPUTS) flow/floorplan.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/grid_check.tcl tools/tools.mk
 PLACE_INPUTS = $(BUILD)/floorplan/dlt.odb constraints/func.sdc $(FLOW_INPUTS) flow/place.tcl \
@@ -86,7 +92,7 @@ synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(NETLIST),\
 	  rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && \
 	  DLT_DESIGN_JSON=$(DESIGN_JSON) DLT_SDC=$(PROJECT_DIR)/constraints/func.sdc \
-	  DLT_SYNTH_DIR=$(SYNTH_DIR) DLT_NETLIST=$(NETLIST) DLT_THREADS=$(THREADS) \
+	  DLT_SYNTH_DIR=$(SYNTH_DIR) DLT_NETLIST=$(NETLIST) DLT_THREADS=$(THREADS) DLT_GATE_MAX_BITS=$(GATE_MAX_BITS) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	  ! grep -E '$(SYNTH_SDC_FAULTS)' $(SYNTH_DIR)/synth.log && \
@@ -313,11 +319,11 @@ eco1-src:
 # The patched RTL with v1.1's synthesis script, which sign-off proves the
 # ECO layout equal to
 eco1-synth: eco1-src
-	$(call stage,eco1-synth,$(ECO1_SRC)/design.json $(ECO1_RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk,\
+	$(call stage,eco1-synth,$(ECO1_SRC)/design.json $(ECO1_RTL) $(filter-out $(DESIGN_JSON) $(RTL_FILES),$(SYNTH_INPUTS)),\
 	  $(ECO1)/synth/dlt.v,\
 	  rm -rf $(ECO1)/synth && mkdir -p $(ECO1)/synth && \
 	  DLT_DESIGN_JSON=$(ECO1_SRC)/design.json DLT_SDC=$(PROJECT_DIR)/constraints/func.sdc \
-	  DLT_SYNTH_DIR=$(ECO1)/synth DLT_NETLIST=$(ECO1)/synth/dlt.v DLT_THREADS=$(THREADS) \
+	  DLT_SYNTH_DIR=$(ECO1)/synth DLT_NETLIST=$(ECO1)/synth/dlt.v DLT_THREADS=$(THREADS) DLT_GATE_MAX_BITS=$(GATE_MAX_BITS) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(SYNTH_CMD) > $(ECO1)/synth/synth.log 2>&1 || { tail -20 $(ECO1)/synth/synth.log; exit 1; }; \
 	  ! grep -E '$(SYNTH_SDC_FAULTS)' $(ECO1)/synth/synth.log && \

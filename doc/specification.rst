@@ -1214,6 +1214,14 @@ came from (``runs/recovery_diagnosis.rst``):
    * - Design repair in timing-driven placement
      - kept from both passes
      - kept from the second pass only
+   * - Clock gate sets
+     - synthesis's own choice by cost and drive, at most six register bits
+       a gate
+     - at most 16 register bits a gate, and a local gate of more than eight
+       registers is ICGx4
+   * - Register trees beside macros
+     - trimmed to 40 ps after the macros where they come within 25 ps
+     - trimmed to 30 ps after the macros where they come within 30 ps
 
 The routed aim follows from our own floor of +7.0 ps at FF and the
 difference between the flow's extraction and sign-off's. That difference
@@ -1222,6 +1230,17 @@ was up to 3.7 ps on the SRAM data pins (run R9), so the aim is
 gates cost most of release 1.1's hold buffers, because a local gate is a
 sink of its regional tree and its flops come a gate delay after their
 neighbours. Links inside one gate met hold in every case counted.
+
+The clock gates set most of the standard cells' power. A gate's clock pin
+takes 2.1 fF, as much as four flops, and it switches on every edge whether
+the gate opens or not. Release 1.1's synthesis put at most six register bits
+behind a gate, which gave 1,902 gates, and 1,359 of the 2,094 local gates
+and copies in run R15 never opened on the workload. With at most 16 bits a
+gate the same enables take 883 gates. A gate of 16 registers would be about
+15 ps slower as ICGx2, so gates of more than eight registers take ICGx4,
+which has the same clock pin. The lighter regional trees then bring the banks
+and read registers earlier, nearer their macros, and the trim that keeps
+them after the macros aims at 30 ps, inside the 20 to 60 ps allowed.
 
 Engineering change orders
 =========================

@@ -246,13 +246,31 @@ foreach inst $local_gates {
   }
 }
 utl::info FLW 938 "[llength $local_gates] local gates: $copies copies, $moved moved to their registers."
+
+# Local gates of more than eight registers
+# The gate's delay grows with its load, and its registers come that much after
+# their free-running neighbours. ICGx4 has the same clock pin as ICGx2 and at
+# 16 registers is about 10 ps faster at SS.
+set large_master [$db findMaster ICGx4_ASAP7_75t_L]
+set large 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $gate_master || [string match u_clock_control.* [$inst getName]]} {
+    continue
+  }
+  set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  if {$loads - 1 > 8} {
+    $inst swapMaster $large_master
+    incr large
+  }
+}
+utl::info FLW 949 "$large local gates of more than eight registers are ICGx4_ASAP7_75t_L."
 global_connect
 detailed_placement
 
 # Regional and cmp trees
 # The nets behind the regional gates, the free tap and clk_cmp are listed, so
 # that the trunk keeps its own buffers. The local gates that synthesis added
-# drive at most eight registers each, and are sinks of their regional tree.
+# drive at most sixteen registers each, and are sinks of their regional tree.
 # Listed as well, each got a buffer of its own, 2,100 in all, and the tree
 # builder no longer balanced them against the registers clocked directly, so
 # that one region spread over 140 ps.
@@ -567,8 +585,16 @@ report_gates "Gate arrivals after the trunk delay, ps at SS"
 # before the registers (run T12), outside the 20 to 60 ps that we allow.
 # The estimate put the register-file macros 9 to 12 ps early of their routed
 # offset (runs T12 to T14), so their aim allows 5 ps for that.
+# A release's settings may instead trim the register tree to a gap of its own
+# wherever the registers come within that gap of their macros
+# (DLT_REGISTER_GAP).
 set macro_early 40.0
 set macro_late 25.0
+set register_gap $macro_early
+if {[info exists ::env(DLT_REGISTER_GAP)] && $::env(DLT_REGISTER_GAP) ne ""} {
+  set register_gap $::env(DLT_REGISTER_GAP)
+  set macro_late $register_gap
+}
 set report [open $::env(REPORTS_DIR)/cts_macros.rpt w]
 set offsets {}
 foreach branch $branches {
@@ -584,7 +610,7 @@ foreach branch $branches {
   estimate_parasitics -placement
   set macro_mean [mean_arrival $pins $corner]
   if {[mean_arrival $registers $corner] < $macro_mean + $macro_late} {
-    trim_to $registers [expr {$macro_mean + $early}] ${name}_tree $tree_loads
+    trim_to $registers [expr {$macro_mean + $early - $macro_early + $register_gap}] ${name}_tree $tree_loads
   }
   set target [expr {[mean_arrival $registers $corner] - $early}]
   trim_to $pins $target $name [list $name/A]

@@ -29,6 +29,21 @@ export DLT_HOLD_MARGIN ?= 11
 # the same routed layout (run T39).
 export DLT_FAST_MAX_SLEW ?= 140
 
+# Clock gates
+# Synthesis puts at most 16 register bits behind one gate, where its own
+# choice by cost and drive stopped at six. A gate's clock pin loads the tree
+# with 2.1 fF, four flops' worth, and 1,359 of the 2,094 gates of run R15
+# never opened on the workload. The block drew 165.17 mW with 883 gates,
+# against 166.83 (trial G16S).
+export DLT_GATE_MAX_BITS ?= 16
+
+# Macro clocks
+# Where the banks and read registers come within 30 ps of their macros, their
+# tree is trimmed to 30 ps after the macros. With the lighter trees of the
+# larger gates the trim to 40 ps left the macros 44 to 58 ps ahead of the
+# banks registers after routing, and the latest at 339.5 ps (trial G16S).
+export DLT_REGISTER_GAP ?= 30
+
 # Scan chains
 # A chain takes the flops of one local clock gate in a row.
 export DLT_SCAN_ORDER ?= gate
