@@ -1221,7 +1221,8 @@ came from (``runs/recovery_diagnosis.rst``):
        registers is ICGx4
    * - Register trees beside macros
      - trimmed to 40 ps after the macros where they come within 25 ps
-     - trimmed to 30 ps after the macros where they come within 30 ps
+     - trimmed to at least 30 ps after the macros where they come within
+       30 ps
 
 The routed aim follows from our own floor of +7.0 ps at FF and the
 difference between the flow's extraction and sign-off's. That difference
@@ -1234,7 +1235,7 @@ neighbours. Links inside one gate met hold in every case counted.
 The clock gates set most of the standard cells' power. A gate's clock pin
 takes 2.1 fF, as much as four flops, and it switches on every edge whether
 the gate opens or not. Release 1.1's synthesis put at most six register bits
-behind a gate, which gave 1,902 gates, and 1,359 of the 2,094 local gates
+behind a gate, which gave 1,902 gates, and 932 of the 2,088 local gates
 and copies in run R15 never opened on the workload. With at most 16 bits a
 gate the same enables take 883 gates. A gate of 16 registers would be about
 15 ps slower as ICGx2, so gates of more than eight registers take ICGx4,

@@ -407,7 +407,7 @@ proc ::pin_term {name} {
   return [$inst findITerm [string range $name [expr {$cut + 1}] end]]
 }
 
-proc ::trim_to {pins target name loads {cells ""}} {
+proc ::trim_to {pins target name loads {cells ""} {at_least 0}} {
   global corner pad_buffer pad_cells
   if {$cells eq ""} {
     set cells $pad_cells
@@ -426,7 +426,7 @@ proc ::trim_to {pins target name loads {cells ""}} {
       continue
     }
     set best ""
-    set best_gap [expr {abs($mean - $target)}]
+    set best_gap [expr {$at_least ? 1e9 : abs($mean - $target)}]
     foreach cell $cells {
       if {$cell eq "none"} {
         continue
@@ -434,6 +434,9 @@ proc ::trim_to {pins target name loads {cells ""}} {
       $pad swapMaster [$db findMaster $cell]
       estimate_parasitics -placement
       set trial [mean_arrival $pins $corner]
+      if {$at_least && $trial < $target} {
+        continue
+      }
       if {abs($trial - $target) < $best_gap} {
         set best $cell
         set best_gap [expr {abs($trial - $target)}]
@@ -587,13 +590,16 @@ report_gates "Gate arrivals after the trunk delay, ps at SS"
 # offset (runs T12 to T14), so their aim allows 5 ps for that.
 # A release's settings may instead trim the register tree to a gap of its own
 # wherever the registers come within that gap of their macros
-# (DLT_REGISTER_GAP).
+# (DLT_REGISTER_GAP). That trim never stops short of its gap, since one pad
+# adds at least 18 ps and the nearest choice can be no pad at all.
 set macro_early 40.0
 set macro_late 25.0
 set register_gap $macro_early
+set gap_at_least 0
 if {[info exists ::env(DLT_REGISTER_GAP)] && $::env(DLT_REGISTER_GAP) ne ""} {
   set register_gap $::env(DLT_REGISTER_GAP)
   set macro_late $register_gap
+  set gap_at_least 1
 }
 set report [open $::env(REPORTS_DIR)/cts_macros.rpt w]
 set offsets {}
@@ -610,7 +616,8 @@ foreach branch $branches {
   estimate_parasitics -placement
   set macro_mean [mean_arrival $pins $corner]
   if {[mean_arrival $registers $corner] < $macro_mean + $macro_late} {
-    trim_to $registers [expr {$macro_mean + $early - $macro_early + $register_gap}] ${name}_tree $tree_loads
+    trim_to $registers [expr {$macro_mean + $early - $macro_early + $register_gap}] ${name}_tree $tree_loads \
+      "" $gap_at_least
   }
   set target [expr {[mean_arrival $registers $corner] - $early}]
   trim_to $pins $target $name [list $name/A]

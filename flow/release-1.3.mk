@@ -32,8 +32,8 @@ export DLT_FAST_MAX_SLEW ?= 140
 # Clock gates
 # Synthesis puts at most 16 register bits behind one gate, where its own
 # choice by cost and drive stopped at six. A gate's clock pin loads the tree
-# with 2.1 fF, four flops' worth, and 1,359 of the 2,094 gates of run R15
-# never opened on the workload. The block drew 165.17 mW with 883 gates,
+# with 2.1 fF, four flops' worth, and 932 of the 2,088 local gates of run
+# R15 never opened on the workload. The block drew 165.17 mW with 883 gates,
 # against 166.83 (trial G16S).
 export DLT_GATE_MAX_BITS ?= 16
 
@@ -42,6 +42,9 @@ export DLT_GATE_MAX_BITS ?= 16
 # tree is trimmed to 30 ps after the macros. With the lighter trees of the
 # larger gates the trim to 40 ps left the macros 44 to 58 ps ahead of the
 # banks registers after routing, and the latest at 339.5 ps (trial G16S).
+# The trim never stops short of its gap. Where it took the nearest pad, which
+# can be none, a bank macro of the density 0.58 placement came 15.9 ps before
+# its registers (trial C3), against 38.5 ps with the gap kept (trial C5).
 export DLT_REGISTER_GAP ?= 30
 
 # Scan chains
