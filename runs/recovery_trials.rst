@@ -232,6 +232,123 @@ not pay either. The goal needs fewer clocked pins or fewer, smaller leaf buffers
 that is a change to synthesis's clock gating or to the tree's leaf level;
 neither was tried.
 
+After run R15: clock gates of up to 16 register bits
+---------------------------------------------------
+
+Sign-off's instance table of R15 showed where the clock power goes. Every
+local gate's clock pin takes 2.1 fF, about as much as four flops' clock
+pins, and it switches on every edge whether the gate opens or not. Release
+1.1's synthesis chose at most six register bits for each gate by its own
+cost and drive, which gave 1,902 gates for 10,996 bits, and 2,088 local
+gates and copies in R15. By the workload's activity 932 of them never
+opened and 1,359 opened in fewer than one cycle in twenty. Only 148 drove
+a single flop, and removing every gate that costs more than it saves would
+give at most 0.22 mW by our estimate from the same tables
+(``scripts/gate_activity.py`` on R15's netlist, activity and power). The 1,902 gates serve only 320 enables, so we let
+synthesis put up to 16 bits behind one gate (883 gates) or 32 (524 gates).
+
+Each trial is a full build with ``make final RELEASE=1.3`` of the work tree
+in a folder of its own, 4 threads. G16 and G32 set the limit on the make
+command line. G32 stopped in placement, where the port buffering had put a
+CKINVDCx16 inverter on ``scan_en`` that the scan script refused
+(FLW-0946), and was not pursued.
+
+- G16 (16 bits, gates left at ICGx2). The tree stage read the ingress and
+  banks registers 4 and 10 ps later than R15's. Its routed layout was lost
+  when a later ``make clock-report`` in the folder, run without the limit,
+  rebuilt it with release 1.3's settings of the time.
+- G16S added ICGx4 for the 723 local gates of more than eight registers.
+  ICGx4 has the clock pin of ICGx2 and at 16 registers is about 10 ps
+  faster at SS by its Liberty. The banks registers then came within 25 ps of
+  their macros, and the trim of their tree to 40 ps after the macros put the
+  latest core register at 339.5 ps and the banks macros 44 to 58 ps ahead.
+  Power on the workload fell from 166.83 to 165.17 mW.
+- A2, B2 and C3 (commit 0fd5628's settings, on densities 0.60, 0.62 and
+  0.58) trim the banks and read trees to 30 ps after their macros wherever
+  they come within 30 ps. A2 is the release layout. C3 first ran as C2 with
+  the trim only under 25 ps, and gave the same figures to the 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - gates, with copies
+     - hold cells
+     - cells
+     - power (mW)
+     - latest core / cmp / cfg (ps)
+     - core skew (ps)
+     - banks macros (ps)
+   * - R15
+     - 2,088
+     - 3,961
+     - 69,804
+     - 166.83
+     - 325.6 / 305.6 / 286.7
+     - 48.5
+     - -37.7 to -22.4
+   * - G16S
+     - 1,115
+     - 2,301
+     - 68,636
+     - 165.17
+     - 339.5 / 313.6 / 283.5
+     - 68.5
+     - -58.3 to -44.0
+   * - A2
+     - 1,115
+     - 2,727
+     - 69,293
+     - 
+     - 332.3 / 312.1 / 286.1
+     - 60.2
+     - -42.6 to -29.0
+   * - B2 (0.62)
+     - 1,124
+     - 2,822
+     - 68,965
+     - 
+     - 353.0 / 327.0 / 312.1
+     - 56.3
+     - -47.3 to -33.3
+   * - C3 (0.58)
+     - 1,105
+     - 2,592
+     - 69,496
+     - 
+     - 321.4 / 312.1 / 299.2
+     - 44.5
+     - -30.3 to -15.9, missed
+   * - C5 (0.58)
+     - 1,105
+     - 2,236
+     - 68,932
+     - 
+     - 335.9 / 311.4 / 299.0
+     - 58.7
+     - -52.8 to -38.5
+
+In G16S the clock trees and gates drew 4.91 mW against 6.10, the registers
+5.98 against 6.43 and the hold cells 0.16 against 0.23, while the timing
+repair buffers drew 2.30 against 2.10 mW (``scripts/power_groups.py`` on
+sign-off's instance tables). Sign-off's ``slack`` check passed on A2
+(36 of 36) with setup +72.6 ps and hold +9.1 ps at FF, and ``make eco1`` on
+A2 ran to its GDS.
+
+On B2 every mean insertion holds the specification's targets (core 329.1
+ps), but the ingress tree's latest register is at 353.0 ps. The tree builder
+spanned the ingress region there from one buffer with a 169 um net and two
+with 159 um nets near its top, where A2 has three and three of 73 and 77 um,
+and each stage came 3 to 8 ps slower. Trial B4 let such buffers take BUFx24
+where that brought the registers earlier, and none did, so the step was
+dropped. On C3 the banks registers stayed 23.7 ps after their macros by the
+estimate and were not trimmed, because the one pad that the trim may add
+gives at least 18 ps, and its nearest choice was no pad. After routing the
+gap was 22 ps and one bank macro came 15.9 ps before the registers' mean.
+Trials A5 and C5 let that trim take the pad cell that lands nearest at or
+over its aim. A5 gave A2's final DEF byte for byte, and on C5 the banks
+registers came 13.4 ps later by the estimate and every clock figure passed.
+
 What went wrong or was not checked
 ----------------------------------
 
