@@ -460,3 +460,61 @@ every constraint, limit and margin.
        default stays release 1.2's until release 1.3 passes.
      - A default build after the recovery's commits giving 1.2's figures,
        and a build of release 1.3 giving its own.
+
+Clock gate sets of release 1.3
+------------------------------
+
+Release 1.3 lets synthesis put up to 16 register bits behind a clock gate,
+makes local gates of more than eight registers ICGx4, and trims the banks
+and read trees to at least 30 ps after their macros. This change was
+reviewed after its trials (G16 to C5), on the plan and the requirements
+alone, with the Liberty tables as the only data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The macros' 50 ps hold at FF is not met by the clock offset alone: 30 ps
+       at SS is about 17 ps at FF, and with a 29.5 ps clock-to-output, 2.3 ps
+       of OCV and the 8 ps uncertainty a macro input is about 13 ps short
+       before repair (about 7 ps at release 1.1's 40 ps).
+     - medium
+     - The plan now says that the offset covers most of the hold and the
+       hold repair the rest. The repair already times every macro input at
+       FF.
+     - Sign-off hold at FF in both modes, and the hold cells counted by
+       ``scripts/cell_growth.py``.
+   * - G2
+     - Chains are stitched by local gate at placement, and the tree stage
+       later splits a gate's registers into copies of at most 30 um, so a
+       link can run from a one-register copy to a 15-register ICGx4 and miss
+       hold at FF by about 2.5 ps before repair.
+     - medium
+     - None in the flow. The hold repair after the tree times every link.
+     - Sign-off hold at FF in shift mode and the hold cells counted. The
+       links between a gate and its copies were not counted.
+   * - G3
+     - The ICGx4 choice counts registers, not wire, so one enable set's gate
+       delays spread from about 21 to 55 ps at SS, and a port register behind
+       a small copy could leave the 20 ps port window.
+     - low
+     - None.
+     - The clock report's port spreads at SS and FF, and sign-off's port
+       checks.
+   * - G4
+     - The regional enable budget takes 45 ps of gate setup at SS, where the
+       Liberty gives 52 to 67 ps at 40 to 80 ps of clock slew.
+     - low
+     - None. The budget keeps about 530 ps.
+     - Sign-off setup at SS.
+   * - G5
+     - The plan still gave every macro offset as 40 ps.
+     - low
+     - The SRAM clocks section gives both releases' offsets.
+     - Not covered by a test of its own.

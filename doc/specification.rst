@@ -536,11 +536,13 @@ budget and the registers' view then agree.
 SRAM clocks
 -----------
 
-The SRAM clock pins hang on the banks and read trees about 40 ps early at SS.
-The macros need 50 ps of hold, while a scan flop's clock-to-output at FF
-leaves only about 27 ps after the 8 ps hold uncertainty. Clocking the macro
-40 ps before its input registers covers the rest, so far fewer hold buffers
-are needed. The macro pins are not registers, so the 80 ps skew figure counts
+The SRAM clock pins hang on the banks and read trees about 40 ps early at SS
+(at least 30 ps in release 1.3). The macros need 50 ps of hold, while a scan
+flop's clock-to-output at FF leaves only about 27 ps after the 8 ps hold
+uncertainty. The clock cells behind the offset are about 0.55 times as fast
+at FF, so 40 ps at SS gives about 22 ps there and 30 ps about 17 ps. That
+covers most of the rest, and the hold repair adds the few ps that remain on
+each macro input. The macro pins are not registers, so the 80 ps skew figure counts
 registers only, and the macro offsets are planned and reported beside it.
 Figures from the macro models are typical-only and are estimates.
 
