@@ -301,3 +301,25 @@ has a short record in this folder.
      - 58,177 / 69,804 (dlt); 59,044 / 70,544 (dlt-eco1)
      - 11,376.3 (dlt); 11,457.9 (dlt-eco1)
      - r15_release_1_3.rst
+   * - G16 to C5
+     - release 1.3 after R15: clock gates of up to 16 register bits, work trees of 0fd5628 and 4e3e4e8, densities 0.60, 0.62 and 0.58
+     - G16S sign-off ``power`` (165.17 mW); A2 sign-off ``slack`` (pass) and ``make eco1``; clock report on G16S, A2, B2, C3, B5 and C5
+     - +72.6 (A2)
+     - 0
+     - +9.1 at FF (A2)
+     - 0
+     - 0 router
+     - 58,026 / 69,293 (A2)
+     -
+     - recovery_trials.rst
+   * - R16
+     - 0fd5628 (clean checkout), release 1.3
+     - dlt and its ECO to GDS; whole sign-off of both with --record: dlt SIGNOFF FAIL (only a stale pending row for the met power goal; goals pass on 2c4d5fe), dlt-eco1 SIGNOFF PASS; own checks and views
+     - +72.6 (dlt), +43.1 (dlt-eco1)
+     - 0
+     - dlt +32.8 / +9.1; dlt-eco1 FF +9.0
+     - 0
+     - 0 router; sign-off drc pass in both
+     - 58,026 / 69,293 (dlt); 57,704 / 70,006 (dlt-eco1)
+     - 11,143.8 (dlt); 11,221.5 (dlt-eco1)
+     - r16_release_1_3.rst

@@ -349,6 +349,11 @@ Trials A5 and C5 let that trim take the pad cell that lands nearest at or
 over its aim. A5 gave A2's final DEF byte for byte, and on C5 the banks
 registers came 13.4 ps later by the estimate and every clock figure passed.
 
+Trial D12 built the default release 1.2 from the work tree of 0fd5628 with
+``make final``. Its synthesis netlist and final DEF equal those of R13's
+build byte for byte. The GDS files differ, and they were not compared
+beyond that, so only the DEF stands for the layout.
+
 What went wrong or was not checked
 ----------------------------------
 

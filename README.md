@@ -83,32 +83,36 @@ Open or not run:
   a whole sign-off only in release 1.3's builds (run R15).
 
 Release 1.3, an area and power recovery on the frozen RTL, is built with
-`RELEASE=1.3` and not released. Its second whole run, R15 on a clean
-checkout of commit 634af09 ([record](runs/r15_release_1_3.rst),
-[picture](runs/r15_layout_routed.png), [trials](runs/recovery_trials.rst)),
-took the block from release 1.1's 13,715 to 3,961 hold buffers, from 80,554
-to 69,804 routed cells and from 12,294.8 to 11,376.3 um2, with setup
-+74.4 ps at SS, hold +8.7 ps at FF and the latest core register at
-325.6 ps. `dlt` gave SIGNOFF OPEN: 27 checks passed, and the power goal is
-open at 166.83 mW against 166.0. Its ECO configuration `dlt-eco1` gave
-SIGNOFF PASS (29 passed, hold +7.1 ps at FF, 740 cells added, 1,509 nets
+`RELEASE=1.3` and not released. Its third whole run, R16 on a clean
+checkout of commit 0fd5628 ([record](runs/r16_release_1_3.rst),
+[picture](runs/r16_layout_routed.png), [trials](runs/recovery_trials.rst)),
+took the block from release 1.1's 13,715 to 2,727 hold buffers, from 80,554
+to 69,293 routed cells, from 12,294.8 to 11,143.8 um2 and from 167.5 to
+165.16 mW, with setup +72.6 ps at SS, hold +9.1 ps at FF and the latest
+core register at 332.3 ps. The power goal of 166.0 mW is met since the
+clock gates take up to 16 register bits each. `dlt` gave SIGNOFF FAIL only
+because `signoff/pending` still listed that goal as open; with the row
+removed (commit 2c4d5fe) the goals check passed on R16's layout, in a run
+of bench, size, power, placement, routing and goals alone. `dlt-eco1` gave
+SIGNOFF PASS (29 passed, hold +9.0 ps at FF, 713 cells added, 1,258 nets
 routed again). Our own checks and the hand-off views with the delivered
-SDC's cross-check passed on both layouts. Four items stay open in
-`signoff/pending`:
+SDC's cross-check passed on both layouts. No whole run has taken 2c4d5fe
+yet, so the release runs and the switch of the default wait for one. Four
+items stay open in `signoff/pending`:
 
-- Power on the workload: 166.8 mW against the goal of 166.0 after three
-  fixes. With every standard cell moved to RVT the block would still draw
-  166.00 mW (what-if V1), so the goal needs fewer clocked pins or a lighter
-  leaf level of the clock trees.
-- The banks gate routes 10.5 ps early of its plan in R15, past our own
-  10 ps (the specification's 25 ps is met).
-- On the placements at density 0.62 and 0.58 some clock figures are later
-  than release 1.1's there (latest core register 338.1 ps against 326.9 at
-  0.62).
-- The ECO's scan links run up to 116.4 um.
+- On the placement at density 0.62 the ingress tree's latest register comes
+  at 353.0 ps against 326.9 with release 1.1's flow there (every mean
+  insertion meets the specification). The tree builder spans the region
+  there from buffers with 160 um nets near its top.
+- On the placement at density 0.58 the latest cfg register is 2.2 ps later
+  than release 1.1's there. Its other clock figures are better.
+- On the ECO layout the added lost-line flops arrive at up to 338.6 ps,
+  past our 335 ps, on the late `clk_banks` leaves nearest them.
+- The ECO's scan links run up to 79.9 um.
 
-Release 1.2 stays the default build, and it rebuilt to the same DEFs as
-R13 after the first recovery commits.
+Release 1.2 stays the default build. It rebuilt to the same DEFs as R13
+after the first recovery commits, and again, with the same synthesis
+netlist, after the clock gate commits (aec702f and 0fd5628).
 
 ## Releases
 
