@@ -341,17 +341,22 @@ eco1-delta: eco1-src
 	  ! grep -E '$(SYNTH_SDC_FAULTS)' $(ECO1)/delta/synth.log && \
 	  python3 scripts/eco_patch_list.py --netlist $(ECO1)/delta/delta.v --out $(ECO1)/delta/cells.tcl)
 
-# The patch on v1.1's routed, hold-repaired and filled layout
-eco1-patch: final eco1-delta
+# The patch on v1.1's routed, hold-repaired and filled layout. Where a
+# release picks the added flops' clock leaves by arrival
+# (DLT_ECO_LEAF_LATEST), the base's clock report is measured first.
+ECO1_LEAF_LATEST := $(shell sed -n 's/^export DLT_ECO_LEAF_LATEST ?= *//p' $(PROJECT_DIR)/$(FLOW_CONFIG))
+ECO1_ARRIVALS = $(if $(ECO1_LEAF_LATEST),$(BUILD)/reports/clock_slow.json)
+
+eco1-patch: final eco1-delta $(if $(ECO1_LEAF_LATEST),clock-report)
 	$(call stage,eco1-patch,$(BUILD)/final/dlt.odb $(BUILD)/place/scan_chains.tsv $(ECO1)/delta/cells.tcl \
-	  flow/eco1.tcl flow/route_layers.tcl $(FLOW_INPUTS) tools/tools.mk,\
+	  flow/eco1.tcl flow/route_layers.tcl $(FLOW_INPUTS) tools/tools.mk $(ECO1_ARRIVALS),\
 	  $(ECO1)/patch/dlt.odb $(ECO1)/place/scan_chains.tsv,\
 	  rm -rf $(ECO1)/patch $(ECO1)/place $(ECO1)/orfs && mkdir -p $(ECO1)/patch $(ECO1)/place $(ECO1_RESULTS) && \
 	  cp $(BUILD)/final/dlt.sdc $(ECO1_RESULTS)/5_route.sdc && \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_3_eco1_patch \
 	    DLT_LAYOUT=$(BUILD)/final/dlt.odb DLT_ECO_CELLS=$(ECO1)/delta/cells.tcl \
 	    DLT_CHAINS_IN=$(BUILD)/place/scan_chains.tsv DLT_CHAINS_OUT=$(ECO1)/place/scan_chains.tsv \
-	    DLT_START_CELLS=$(ECO1)/patch/start_cells.txt > $(ECO1)/patch/eco1.log 2>&1 || \
+	    DLT_START_CELLS=$(ECO1)/patch/start_cells.txt DLT_ECO_ARRIVALS=$(ECO1_ARRIVALS) > $(ECO1)/patch/eco1.log 2>&1 || \
 	    { tail -20 $(ECO1)/patch/eco1.log; exit 1; } && \
 	  cp $(ECO1_RESULTS)/5_3_eco1_patch.odb $(ECO1)/patch/dlt.odb && \
 	  cp $(ECO1_REPORTS)/eco1_patch.rpt $(ECO1)/patch/ && head -12 $(ECO1)/patch/eco1_patch.rpt)

@@ -1278,7 +1278,11 @@ and filled database:
 3. It places each added cell at the mean location of the pins it connects to,
    and legalizes with every v1.1 cell locked, so that no v1.1 cell moves.
 4. It hangs each added flop on the nearest ``clk_banks`` leaf that no local
-   gate drives and that clocks no SRAM, at most three new flops a leaf. It
+   gate drives and that clocks no SRAM, at most three new flops a leaf.
+   Release 1.3 takes only leaves whose registers all arrive by 323 ps at SS
+   on the base's clock report, up to four new flops a leaf, because an added
+   flop comes 6 to 11 ps after its leaf's registers and the leaves nearest
+   the tracker are the latest of the banks tree on that base. It
    swaps each flop to its scan twin, stitches it into a core chain, and
    connects ``SE`` to the nearest ``scan_en`` net that has fewer than 24
    loads, the fanout of the v1.1 tree.

@@ -378,13 +378,49 @@ while {[llength $queue] > 0} {
 if {[dict size $leaves] == 0} {
   utl::error FLW 968 "No clk_banks leaf without a local gate was found."
 }
+
+# Leaves by arrival
+# Where a release sets DLT_ECO_LEAF_LATEST, only leaves whose registers all
+# arrive by then at SS on the base's clock report take added flops, up to
+# DLT_ECO_LEAF_FLOPS each. The nearest leaves can be the latest of the banks
+# tree, and an added flop comes 6 to 11 ps after its leaf's registers.
+set leaf_limit 3
+set leaf_latest {}
+if {[info exists ::env(DLT_ECO_LEAF_LATEST)]} {
+  set leaf_limit $::env(DLT_ECO_LEAF_FLOPS)
+  set handle [open $::env(DLT_ECO_ARRIVALS)]
+  set text [read $handle]
+  close $handle
+  set arrival {}
+  foreach {match pin value} [regexp -all -inline {"([^"]+/CLK)": ([0-9.]+)} $text] {
+    dict set arrival [string map {\\\\ \\} $pin] $value
+  }
+  dict for {net facts} $leaves {
+    set latest 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal] || ![string match SDF* [[[$term getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [[$term getInst] getName]/CLK
+      if {![dict exists $arrival $pin]} {
+        utl::error FLW 987 "The base's clock report has no arrival for $pin."
+      }
+      set latest [expr {max($latest, [dict get $arrival $pin])}]
+    }
+    dict set leaf_latest $net $latest
+    if {$latest > $::env(DLT_ECO_LEAF_LATEST)} {
+      dict unset leaves $net
+    }
+  }
+  utl::info FLW 988 "[dict size $leaves] clk_banks leaves arrive by $::env(DLT_ECO_LEAF_LATEST) ps."
+}
 set clock_table {}
 foreach flop $flops {
   set location [center $flop]
   set best ""
   dict for {net facts} $leaves {
     lassign $facts place count
-    if {$count >= 3} {
+    if {$count >= $leaf_limit} {
       continue
     }
     set gap [distance $place $location]
@@ -393,9 +429,16 @@ foreach flop $flops {
       set best_gap $gap
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 989 "No clk_banks leaf has room for [$flop getName]."
+  }
   [$flop findITerm CLK] connect $best
   dict set leaves $best [list [lindex [dict get $leaves $best] 0] [expr {[lindex [dict get $leaves $best] 1] + 1}]]
-  lappend clock_table [format "%s\t%s\t%.1f" [$flop getName] [$best getName] [expr {double($best_gap) / $dbu}]]
+  set row [format "%s\t%s\t%.1f" [$flop getName] [$best getName] [expr {double($best_gap) / $dbu}]]
+  if {[dict exists $leaf_latest $best]} {
+    append row [format "\t%.1f" [dict get $leaf_latest $best]]
+  }
+  lappend clock_table $row
 }
 
 # Scan
@@ -844,7 +887,7 @@ puts $handle [format "%-34s %8d" "nets routed again or new" [dict size $rerouted
 puts $handle [format "%-34s %8.1f" "largest legalization move (um)" [expr {double($displacement) / $dbu}]]
 puts $handle [format "%-34s %8d" "router violations" $violations]
 puts $handle [format "%-34s %8d" "run time (s)" [expr {[clock seconds] - $started}]]
-puts $handle "\nclock leaves of the added flops (flop, leaf net, distance um)"
+puts $handle "\nclock leaves of the added flops (flop, leaf net, distance um[expr {[dict size $leaf_latest] > 0 ? {, latest base register ps} : {}}])"
 puts $handle [join $clock_table \n]
 set links [lmap flop $flops {lindex [dict get $placed_in [$flop getName]] 2}]
 puts $handle [format "\nscan insertion, %s: longest link %.1f um, total %.1f um" \

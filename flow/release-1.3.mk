@@ -65,6 +65,13 @@ export DLT_RECOVER_SETUP_MARGIN ?= 40
 export DLT_ECO_REPAIR_SCOPE ?= touched
 export DLT_ECO_SCAN_NEAREST ?= 1
 
+# The added flops take clk_banks leaves whose registers all arrive by 323 ps
+# at SS, four flops to a leaf. On the nearest leaves, whose registers came
+# at 328 to 329 ps, the added flops reached 338.6 ps (run R16). Twelve
+# leaves beside the tracker come by 323 ps, room for 48 flops.
+export DLT_ECO_LEAF_LATEST ?= 323
+export DLT_ECO_LEAF_FLOPS ?= 4
+
 # The ECO's repair sessions: hold at the fast corner, design rules and setup
 # at the slow one, then hold again. In run R14 the slow session put a slew
 # buffer on a 100 um scan link into an added flop after the last hold

@@ -354,6 +354,58 @@ Trial D12 built the default release 1.2 from the work tree of 0fd5628 with
 build byte for byte. The GDS files differ, and they were not compared
 beyond that, so only the DEF stands for the layout.
 
+After run R16: clock leaves of the ECO's added flops
+----------------------------------------------------
+
+In R16 the ECO's 42 added flops reached 337.5 to 338.6 ps at SS, past our
+335 ps, though the base's latest register is at 332.3 ps. Each flop took
+the nearest ``clk_banks`` leaf without a local gate, and the leaves nearest
+the lost-line tracker's west end carry registers at 328 to 330 ps, the
+latest of the banks tree. We read every such leaf of the base (34 of them)
+against the base's clock report. An added flop arrived 6 to 11 ps after its
+leaf's own latest register, the most on leaves 50 to 60 um away.
+
+Trial E1 (the work tree of this record's commit) ran ``make eco1`` on A2,
+the release layout, and took only leaves whose registers all arrive by
+323 ps, with room for four added flops each. Twelve leaves beside the
+tracker qualify, room for 48 flops. Release 1.2's ECO, rebuilt on R13's
+base with the same scripts, gave R13's ECO DEF, netlist and chain table
+byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO on A2
+     - added flops (ps)
+     - latest core (ps)
+     - leaf distance (um)
+     - cells added
+     - nets routed again
+     - setup at SS (ps)
+     - hold at FF, func / shift (ps)
+   * - R16
+     - 318.6 to 338.6
+     - 338.6
+     - 25.5 to 60.9
+     - 713
+     - 1,258
+     - +43.1
+     - +9.0 / +9.0
+   * - E1
+     - 319.1 to 330.2
+     - 332.9
+     - 14.5 to 44.6
+     - 714
+     - 1,262
+     - +48.2
+     - +9.5 / +8.7
+
+Setup, hold, cells and nets are sign-off's ``slack`` and ``frozen`` checks,
+which passed on E1 (36 of 36 and 5 of 5). Every item of our clock report on
+the E1 layout passed. The latest core register of E1 is a base register of
+``g_half[0].g_pair[1]``, 0.6 ps later than on the base. Its scan links are
+as R16's (longest 79.9 um), since the flops did not move.
+
 What went wrong or was not checked
 ----------------------------------
 

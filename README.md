@@ -97,8 +97,12 @@ of bench, size, power, placement, routing and goals alone. `dlt-eco1` gave
 SIGNOFF PASS (29 passed, hold +9.0 ps at FF, 713 cells added, 1,258 nets
 routed again). Our own checks and the hand-off views with the delivered
 SDC's cross-check passed on both layouts. No whole run has taken 2c4d5fe
-yet, so the release runs and the switch of the default wait for one. Four
-items stay open in `signoff/pending`:
+yet, so the release runs and the switch of the default wait for one.
+Since commit 0fd5628 the ECO hangs its added flops only on `clk_banks`
+leaves that arrive by 323 ps, which on R16's base brought them from 338.6
+to at most 330.2 ps and the ECO layout's latest core register to 332.9 ps
+(trial E1 in the [trials](runs/recovery_trials.rst)). Three items stay open
+in `signoff/pending`:
 
 - On the placement at density 0.62 the ingress tree's latest register comes
   at 353.0 ps against 326.9 with release 1.1's flow there (every mean
@@ -106,8 +110,6 @@ items stay open in `signoff/pending`:
   there from buffers with 160 um nets near its top.
 - On the placement at density 0.58 the latest cfg register is 2.2 ps later
   than release 1.1's there. Its other clock figures are better.
-- On the ECO layout the added lost-line flops arrive at up to 338.6 ps,
-  past our 335 ps, on the late `clk_banks` leaves nearest them.
 - The ECO's scan links run up to 79.9 um.
 
 Release 1.2 stays the default build. It rebuilt to the same DEFs as R13
