@@ -98,7 +98,7 @@ SIGNOFF PASS (29 passed, hold +9.0 ps at FF, 713 cells added, 1,258 nets
 routed again). Our own checks and the hand-off views with the delivered
 SDC's cross-check passed on both layouts. No whole run has taken 2c4d5fe
 yet, so the release runs and the switch of the default wait for one.
-Since commit 0fd5628 the ECO hangs its added flops only on `clk_banks`
+After R16 the ECO was changed to hang its added flops only on `clk_banks`
 leaves that arrive by 323 ps, which on R16's base brought them from 338.6
 to at most 330.2 ps and the ECO layout's latest core register to 332.9 ps
 (trial E1 in the [trials](runs/recovery_trials.rst)). Three items stay open
