@@ -406,6 +406,56 @@ the E1 layout passed. The latest core register of E1 is a base register of
 ``g_half[0].g_pair[1]``, 0.6 ps later than on the base. Its scan links are
 as R16's (longest 79.9 um), since the flops did not move.
 
+After run R16: the ingress tree's detours on layout B
+----------------------------------------------------
+
+On layout B (density 0.62) the tree builder leads the ingress tree from its
+root beside the gate (104, 35) 65 um north to its first branch point
+(79, 75), and from there back south-east to (126, 34), 129 um beyond the
+direct way, and west to (34, 111). Every register of the region is a stage
+and about 150 um of wire further from the gate than on A2, and the region's
+mean came 21 ps later (338.0 against 317.3 ps), with its latest register at
+353.0 ps. Trials A6 and B6 (from A2's and B5's placements) added a step
+after the tree: where the way from a buffer through its child to a
+grandchild that drives buffers ran more than 60 um beyond the direct one,
+the grandchild was driven from that buffer. It moved 4 branch buffers on
+A6 and 13 on B6, in every tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - latest core / cmp / cfg (ps)
+     - ingress mean, min to max (ps)
+     - core skew (ps)
+     - clock report
+   * - A2
+     - 332.3 / 312.1 / 286.1
+     - 317.3, 305.4 to 329.9
+     - 60.2
+     - pass
+   * - A6
+     - 337.4 / 298.4 / 307.6
+     - 309.8, 277.1 to 325.2
+     - 91.4
+     - skew and DFI port spread (22.1 ps) fail
+   * - B5
+     - 353.0 / 327.0 / 312.1
+     - 338.0, 326.6 to 353.0
+     - 56.3
+     - pass
+   * - B6
+     - 349.8 / 298.6 / 310.3
+     - 300.2, 263.3 to 336.7
+     - 86.5
+     - skew and AXI port spread (25.7 ps) fail
+
+The step brought B's ingress registers 38 ps earlier on average, but the
+branches that it moved then ran 30 to 60 ps ahead of the rest, because the
+detours that it cut were also what balanced each tree. The banks tree of
+B6 reached 349.8 ps. The step was not kept, and layout B stays open after
+two attempts (B4 and B6).
+
 What went wrong or was not checked
 ----------------------------------
 
