@@ -7,8 +7,9 @@ include $(PROJECT_DIR)/tools/eco.mk
 # Releases
 # Each release keeps its flow settings and its own build folders. Release 1.2
 # is release 1.1's flow, whose settings are flow/config.mk alone, with the
-# first ECO; a later release adds a settings file on top of it.
-RELEASE ?= 1.2
+# first ECO; a later release adds a settings file on top of it. Release 1.3
+# is the current one, and RELEASE=1.2 still builds 1.2 in build/.
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.2)
 RELEASE_ROOT = $(PROJECT_DIR)/build
 FLOW_CONFIG = flow/config.mk

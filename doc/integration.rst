@@ -10,7 +10,9 @@ on the north edge, AXI4-Lite and ``clk_core`` on the west edge and scan on
 the east edge. The behaviour at the ports is in the interface specification.
 
 Every figure below comes from run R11, a clean checkout of commit b00e1f2
-(SIGNOFF PASS), unless another source is named. Coordinates are in um from
+(SIGNOFF PASS), unless another source is named. Release 1.3 keeps the die,
+pins and floorplan, and its own figures, where they differ, are in the
+section Release 1.3. Coordinates are in um from
 the die's south-west corner, and times are in ps.
 
 Hand-off views
@@ -508,6 +510,67 @@ hand-off set of 1.2 into ``build/eco1/views/`` with the same files and checks
 as 1.1, and the delivered SDC files of 1.2 hold its own clock arrivals, so a
 chip that moves from 1.1 to 1.2 must take its views and SDC files together.
 The figures of 1.2 are those of run R12 in the README.
+
+Release 1.3
+===========
+
+Release 1.3 is the same block built again with a recovered flow: fewer
+hold and repair buffers, clock gates of up to 16 register bits, and its own
+clock trees. The die, the pins and their order, the outline, the keep-out,
+the supply straps, the ports' behaviour and the constraints are those of
+1.1, so only the views and the figures below change. ``make views`` writes
+the hand-off set of ``dlt`` into ``build/1.3/dlt/views/``, and ``make
+eco1-views`` that of ``dlt-eco1``, with the LOST_LINE register, into
+``build/1.3/eco1/views/``. The cells and the clock arrivals differ from
+1.1's, so a chip must take a release's views and delivered SDC files
+together. The figures are those of ``dlt`` in run R17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (R11)
+     - Release 1.3 (R17)
+   * - ``clk_core`` to its registers, SS, mean / latest
+     - 315.1 / 331.6 ps
+     - 313.5 / 332.3 ps
+   * - ``clk_core`` to its registers, FF, mean / latest
+     - 189.9 / 205.7 ps
+     - 189.5 / 204.1 ps
+   * - DFI port registers, SS / FF
+     - 325.4 / 195.8 ps
+     - 316.8 / 190.9 ps
+   * - ``clk_cmp`` to its registers, SS, mean / latest
+     - 311.2 / 315.9 ps
+     - 308.9 / 312.1 ps
+   * - ``clk_cmp`` to its registers, FF, mean / latest
+     - 180.1 / 183.3 ps
+     - 176.8 / 179.6 ps
+   * - compute port registers, SS / FF
+     - 311.1 / 179.9 ps
+     - 309.2 / 176.9 ps
+   * - ``clk_cfg`` pin, SS / FF
+     - 298.2 / 179.8 ps
+     - 284.2 / 175.2 ps
+   * - AXI registers, SS / FF
+     - 286.3 / 171.4 ps
+     - 279.3 / 171.7 ps
+   * - static IR drop, VDD / VSS
+     - 1.12% / 0.92%
+     - 0.91% / 0.86% (6.38 and 6.01 mV), both at ``u_rsp_ram_4``
+   * - power on the workload, TT
+     - 167.5 mW
+     - 165.16 mW
+   * - worst setup / hold, func, SS / FF
+     - +95.7 / +11.1 ps
+     - +72.6 / +9.4 ps
+
+For example, a DFI PHY flop that should see the same core edge as the
+block's DFI registers is clocked about 317 ps after the edge reaches
+``clk_core`` at SS with release 1.3, against 325 ps with 1.1. In R17 ``make
+views`` wrote the whole set, and every worst slack of the delivered SDC
+files came within 0.04 ps of sign-off's.
 
 Figures that rest on the macro models
 =====================================

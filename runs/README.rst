@@ -12,6 +12,14 @@ estimated parasitics and ideal clocks unless the stage says otherwise; setup
 is at SS, hold at SS and FF. Cells exclude taps, end caps and macros. Each run
 has a short record in this folder.
 
+``signoff.csv`` holds the recorded figures of the current release, written
+by sign-off's ``--record`` in run R17 for release 1.3. Sign-off's record
+check compares a run with it. Release 1.2's figures, recorded in R12 and
+unchanged in R13, are kept in ``r13_signoff.csv``; a sign-off of release
+1.2 passes its record check only with that file copied back to
+``signoff.csv``. ``r15_signoff.csv`` and ``r16_signoff.csv`` are the
+records that R15 and R16 wrote.
+
 .. list-table::
    :header-rows: 1
 
@@ -323,3 +331,25 @@ has a short record in this folder.
      - 58,026 / 69,293 (dlt); 57,704 / 70,006 (dlt-eco1)
      - 11,143.8 (dlt); 11,221.5 (dlt-eco1)
      - r16_release_1_3.rst
+   * - E1, A6, B6
+     - release 1.3 after R16: E1 the ECO's clock leaves by arrival (work tree of 4ea4d96) on A2; A6 and B6 a step against the tree builder's detours, not kept, on densities 0.60 and 0.62
+     - E1 to the ECO's GDS, sign-off ``slack`` and ``frozen`` of ``dlt-eco1`` (pass), clock report (pass); A6 and B6 to GDS, clock report (core skew fails)
+     - +48.2 (E1, dlt-eco1)
+     - 0
+     - +8.7 at FF (E1)
+     - 0
+     - 0 router
+     - 57,704 / 70,007 (E1)
+     -
+     - recovery_trials.rst
+   * - R17
+     - 9a82023 (clean checkout), release 1.3
+     - dlt and its ECO to GDS; whole sign-off of both with --record: SIGNOFF PASS for dlt and dlt-eco1; own checks and views on both
+     - +72.6 (dlt), +48.2 (dlt-eco1)
+     - 0
+     - dlt +32.8 / +9.1; dlt-eco1 FF +8.7
+     - 0
+     - 0 router; sign-off drc pass in both
+     - 58,026 / 69,293 (dlt); 57,704 / 70,007 (dlt-eco1)
+     - 11,143.8 (dlt); 11,221.6 (dlt-eco1)
+     - r17_release_1_3.rst

@@ -100,6 +100,76 @@ passed), and ``signoff/pending`` was empty. The release 1.2 figures were
 first measured in R12 and were unchanged in R13 (`ECO record
 <eco1_lost_line.rst>`__).
 
+The table below was the README's status table while release 1.2 was the
+current release. Its figures are those of ``dlt-eco1`` in R13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured, ``dlt-eco1`` in R13 (dc73d22)
+   * - setup, every mode and corner
+     - 0.938 ns
+     - met in both modes, worst +52.0 ps (func, SS), on an added path from a drop record into ``SLOT``
+   * - hold, every mode and corner
+     - 8 ps uncertainty
+     - met, worst +10.5 ps (func and shift, FF), on v1.1's path into a bank macro's address pin
+   * - insertion delay core / cmp / cfg, latest at SS
+     - 350 / 350 / 420 ps
+     - 332.0 / 315.9 / 308.4 ps (means 315.8 / 311.3 / 288.9 ps)
+   * - register skew core / cfg / cmp
+     - 80 ps
+     - 47.2 / 22.6 / 10.5 ps
+   * - regional gates against plan
+     - within 25 ps
+     - 7.0 to 8.9 ps early
+   * - port registers near their mean, SS / FF
+     - 20 ps
+     - dfi 3.5 / 3.7, cmp 5.6 / 4.7, axi 1.1 / 1.2 ps
+   * - flops behind a regional or local gate
+     - at least 90%
+     - 99.2%
+   * - v1.1 cells moved, frozen ports, pins, pin order, outline and placement
+     - no change
+     - 0 cells moved and 0 changes in each of the five (die 53,625.4 um2, as in 1.1)
+   * - cells added
+     - at most 6,800 (estimate 3,400)
+     - 756 (577 added logic, 159 placement repair, 20 hold cells)
+   * - cells removed, fillers only
+     - at most 1,900 (estimate 950)
+     - 0 (sign-off leaves fillers out of the comparison)
+   * - nets rerouted
+     - at most 3,000 (estimate 1,500)
+     - 1,644
+   * - equivalence with the patched RTL
+     - proved
+     - 15,930 registers, 367 outputs and 2,198 macro inputs proved against the patched RTL's synthesis
+   * - scan shift through every chain, four-state reset check
+     - pass
+     - SCAN PASS with 16 chains of 545 to 1,026 flops (16,921 bits), XCHECK PASS
+   * - floorplan check, chains within one flop
+     - pass
+     - pass on the routed DEF (outline, utilization, pins, macros, 15 core chains of 1,025 to 1,026 flops), and keep-out and layers pass with the check of commit f355858, run by hand on R13's layout
+   * - static IR drop
+     - 2% per rail
+     - 1.12% VDD, 0.92% VSS
+   * - DRC, LVS, routing, antennas
+     - as 1.1
+     - 0 markers outside the stock classes in sign-off's sample, LVS and routing pass with 0 router violations, and the kit has no antenna rules
+   * - throughput, ``cycles_per_line``
+     - at most 2.0
+     - 2.00
+   * - mutants on the patched copy, coverage
+     - 85% / 70%, 90% of lines and branches
+     - 28 of 30 / 19 of 20, with 99.0% of lines and 98.8% of branches
+   * - power on the workload
+     -
+     - 167.4 mW at TT
+   * - placed cells
+     -
+     - 81,310 (80,554 of v1.1 and 756 added), 59,044 synthesized from the patched RTL
+
 Against release 1.1, setup went from +95.7 to +52.0 ps and hold from +11.1
 to +10.5 ps. Our own clock margins moved little. The latest core register
 moved from 331.6 to 332.0 ps (our margin 335 ps), the core skew from 48.1 to

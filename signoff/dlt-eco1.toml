@@ -8,8 +8,8 @@ patience = 3
 
 # Release and the folder that holds its builds, as make passes them
 [vars]
-release = "1.2"
-base = "build"
+release = "1.3"
+base = "build/1.3"
 
 [files]
 synth = "$base/eco1/synth/dlt.v"
