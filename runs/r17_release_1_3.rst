@@ -78,16 +78,37 @@ or placement. The clock report passed on the ECO layout with the latest
 core register at 332.9 ps, the added flops at 319.1 to 330.2 ps, so the
 ECO now holds our 335 ps as well.
 
-Our own checks on the ECO layout (views with the delivered SDC's
-cross-check, ``scan_en`` settling, floorplan check, four-state reset check
-and scan shift) were still running when this record was first written.
+Our own checks on the ECO layout all ran and passed: the clock report
+(27 items), the ``scan_en`` settling (clock gates 1,126.1 ps, scan flops
+1,171.8 ps at SS), the floorplan check on the routed ECO DEF against the
+base (15 core chains of 1,025 to 1,026 flops, keep-out clear of 1,676,939
+wire and via shapes), the four-state reset check on the patched RTL, scan
+shift through all 16 chains (16,921 bits), and the ECO's hand-off views
+with the delivered SDC's cross-check, every slack within 0.03 ps of
+sign-off's (func FF hold 9.508 ps, shift FF hold 8.726 ps in both). The
+whole run took 197 minutes and exited 0.
 
 Release runs
 ------------
 
-The release runs of both configurations, each with its own ``--out``, run
-on R17's build with the tree of the commit that records R17's figures in
-``signoff.csv``.
+A clean clone of commit 94bf61b, which records R17's figures in
+``signoff.csv`` and makes release 1.3 the default, took R17's build folder
+as its ``build/`` and ran the release runs one after the other, each with
+its own ``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/dlt.toml -D release=1.3 -D base=build/1.3 --release --out build/1.3/signoff/release-dlt -j 8
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/dlt-eco1.toml -D release=1.3 -D base=build/1.3 --release --out build/1.3/signoff/release-eco1 -j 14
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dlt-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty ``HOME`` and 3 threads) passed on a clean
+clone of 94bf61b in 32 minutes, with release 1.3 as the default.
 
 Before and after
 ----------------

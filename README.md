@@ -50,7 +50,8 @@ tighter than the specification's, and both are given.
 | cell area, power on the workload at TT | at most 11,400 um2 and 166.0 mW | 11,143.8 um2, 165.16 mW | 11,221.6 um2, 165.07 mW |
 | base cells moved and removed, nets rerouted | 0, at most 1,900 and 3,000 | | 0, 0 and 1,262 |
 
-Closed: both configurations gave SIGNOFF PASS in R17, and our own checks
+Closed: both configurations gave SIGNOFF PASS in R17 and in the release
+runs on commit 94bf61b, and our own checks
 passed on both layouts (clock report, floorplan and scan check, four-state
 reset check, scan shift through all 16 chains, `scan_en` settling, and the
 hand-off views with the delivered SDC's cross-check). Against release 1.1
@@ -61,8 +62,10 @@ Open, with figures and causes in `signoff/pending`:
 
 - On the placement at density 0.62, which we build only to check the clock
   margins, the latest core register comes at 353.0 ps, past the 326.9 ps
-  that release 1.1's flow gave there. Two attempts at the tree builder's
-  detours in the ingress tree failed ([trials](runs/recovery_trials.rst)).
+  that release 1.1's flow gave there, because the tree builder leads the
+  ingress tree through long detours near its top. Two attempts, larger
+  buffers at the top and cutting the detours, failed
+  ([trials](runs/recovery_trials.rst)).
 - On the placement at density 0.58 the latest cfg register comes 2.2 ps
   later than with release 1.1's flow.
 - The ECO's scan links run up to 79.9 um, because each core chain takes
@@ -87,7 +90,7 @@ no release is tagged here.
 | 1.0 | e22369b | R10 | first signed-off layout | none in the repository |
 | 1.1 | b00e1f2 | R11 | clock tree script only: ingress and banks roots beside their gates, crossbar registers delayed toward the core mean ([record](runs/r11_closing.rst)) | none in the repository |
 | 1.2 | dc73d22 | R13 | first ECO on 1.1's layout: the LOST_LINE register, patches in `eco/` ([record](runs/eco1_lost_line.rst), [closing](runs/r13_release_1_2.rst)) | none |
-| 1.3 | 9a82023 (flow), not yet declared | R17 | area and power recovery of the whole flow on the frozen RTL, with the same ECO on its own layout ([diagnosis](runs/recovery_diagnosis.rst), [trials](runs/recovery_trials.rst), [closing](runs/r17_release_1_3.rst)) | none |
+| 1.3 | 94bf61b | R17 | area and power recovery of the whole flow on the frozen RTL, with the same ECO on its own layout ([diagnosis](runs/recovery_diagnosis.rst), [trials](runs/recovery_trials.rst), [closing](runs/r17_release_1_3.rst)) | none |
 
 Release 1.3 against release 1.1, both `dlt`:
 
@@ -103,10 +106,12 @@ Release 1.3 against release 1.1, both `dlt`:
 | on density 0.62, latest core / cmp / cfg | no worse than 1.1 | 326.9 / 315.6 / 283.9 ps | 353.0 / 327.0 / 312.1 ps, missed |
 | on density 0.58, latest core / cmp / cfg | no worse than 1.1 | 340.7 / 314.1 / 296.8 ps | 335.9 / 311.4 / 299.0 ps, cfg missed |
 
-Release 1.3 becomes the declared release once the release runs of both
-configurations (`signoff run ... --release`, each with its own `--out`)
-pass on R17's build with the tree that records R17's figures. Until then
-its commit is not named here.
+Release 1.3 is declared on commit 94bf61b, which records R17's figures
+in `runs/signoff.csv` and makes 1.3 the default build. On that commit,
+with R17's build, `signoff run signoff/dlt.toml --release` gave SIGNOFF
+PASS (29 passed, the record among them) and `signoff run
+signoff/dlt-eco1.toml --release` gave SIGNOFF PASS (30 passed). Release 1.2 still builds
+from main with `RELEASE=1.2`.
 
 ## Building and testing
 
